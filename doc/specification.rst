@@ -1,0 +1,516 @@
+Dedza-SRP specification
+=======================
+
+Dedza-SRP finds up to four talkers around a ceiling microphone array. Every 16 ms frame it
+takes the spectra of eight microphones from the neighbouring audio DSP, forms the
+phase-transform cross-spectrum of all 28 microphone pairs, scores 512 coarse look
+directions by steered response power, refines the four strongest local maxima with 64
+directions each, and reports four talker slots. It is one flat sky130hd block (top module
+``srp``) with eight SRAM macros, clocked at 75 MHz.
+
+What is seen at the ports and registers is in the interface document. This document fixes
+the arithmetic bit for bit, the units and their connections, the memories, the clocks and
+the floorplan.
+
+Data flow
+---------
+
+A frame is 1,024 complex values (eight microphones, bins 4 to 131). The intake checks the
+word order, turns each value into an 8-bit phase with a pipelined CORDIC and writes it into
+one of two frame buffers (the phase banks). When a buffer is complete and the correlator is
+free, the pair builder reads the eight phases of each bin, forms the 28 phase differences,
+converts each into an 8-bit unit phasor and writes the four pair banks.
+
+The correlator scores directions in batches of ``LANES`` directions, one per lane. A batch
+takes 3,584 cycles. In every cycle the pair banks broadcast one pair-bin to all lanes, and
+each lane multiplies it by its steering phasor, accumulates the real part, and steps the
+phasor to the next bin. At every pair boundary the lane reloads the start phasor of the next
+pair. The delay unit computes each lane's start and step phasors from the direction and the
+programmed microphone coordinates, with CORDIC rotations and no sine table, and sends them
+over one shared bus one pair ahead.
+
+The peak search writes the coarse powers into the coarse power bank, scans it for the four
+strongest local maxima, and has the correlator refine each with a fine grid around it. The
+fine powers go into the fine power bank, and the best fine direction of each peak goes to
+the talker unit, which updates four slots and sends one report.
+
+Arithmetic
+----------
+
+Every value is an integer. ``>>>`` is an arithmetic shift right (rounding towards minus
+infinity), ``mod`` gives a result of the sign of the divisor, and "wrap to n bits" keeps the
+low n bits as a two's complement number. Angles are 16-bit turns: 65,536 is a full turn.
+
+CORDIC angle constants
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both CORDICs use ``A[i] = round(atan(2^-i) * 65536 / (2 pi))`` for i = 0 to 13:
+
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+
+Intake phase
+~~~~~~~~~~~~
+
+A word gives ``I = spec_data[31:16]`` and ``Q = spec_data[15:0]`` (signed). The intake runs a
+vectoring CORDIC with 18-bit signed ``x`` and ``y`` and a 16-bit angle ``z``:
+
+1. ``x = I``, ``y = Q``, ``z = 0``. If ``x < 0``: ``x = -x``, ``y = -y``, ``z = 32768``.
+2. For i = 0 to 13: if ``y >= 0`` then ``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``,
+   else ``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``. ``z`` is kept modulo 65,536.
+3. The phase is ``((z + 128) >> 8) mod 256``.
+
+``x`` stays below 2^17 because the input magnitude is at most 46,341 and the CORDIC gain is
+1.647, so 18 bits never overflow. A word of (0, 0) gives phase 0 by these steps.
+
+Pair phasor
+~~~~~~~~~~~
+
+Pairs are numbered in the order (0,1), (0,2), ..., (0,7), (1,2), ..., (6,7), so pair 0 is
+(0,1) and pair 27 is (6,7). For pair (i, j) and bin index n = 0 to 127 (bin 4 + n), the
+phase difference is ``d = (phase_i - phase_j) mod 256``.
+
+The pair builder turns ``d`` into an 8-bit phasor ``(b_I, b_Q)`` with the quarter-wave
+table ``T[k] = round(127 * sin(2 pi k / 256))`` for k = 0 to 64. With ``q = d >> 6`` and
+``r = d mod 64``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - b_I
+     - b_Q
+   * - 0
+     - T[64 - r]
+     - T[r]
+   * - 1
+     - -T[r]
+     - T[64 - r]
+   * - 2
+     - -T[64 - r]
+     - -T[r]
+   * - 3
+     - T[r]
+     - -T[64 - r]
+
+Pair bank b (0 to 3) holds pairs 7b to 7b + 6. Pair p is stored at word
+``(p mod 7) * 64 + (n >> 1)`` of bank ``p / 7``, bin n in bits 15:0 when n is even and
+in bits 31:16 when n is odd, with ``b_I`` in the upper byte of each half.
+
+Direction grid
+~~~~~~~~~~~~~~
+
+A direction has an elevation ``theta`` measured from straight below the array (0) towards
+the horizon (16,384) and an azimuth ``phi``. The coarse grid has E elevations and A
+azimuths; each coarse direction is refined by a fine grid of Fe by Fa points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - E
+     - A
+     - Fe
+     - Fa
+     - coarse directions
+     - fine directions per peak
+   * - full (``GRID`` = 0)
+     - 16
+     - 32
+     - 8
+     - 8
+     - 512
+     - 64
+   * - test (``GRID`` = 1)
+     - 4
+     - 8
+     - 2
+     - 4
+     - 32
+     - 8
+
+With ``Se = 16384 / E`` and ``Sa = 65536 / A``, coarse direction ``c = e * A + a`` lies at
+
+* ``theta = (2e + 1) * Se / 2`` and ``phi = a * Sa``.
+
+Fine offset ``o = oe * Fa + oa`` of coarse direction ``c`` lies at
+
+* ``theta = (2e + 1) * Se / 2 + (2 oe + 1 - Fe) * Se / (2 Fe)``,
+* ``phi = (a * Sa + (2 oa + 1 - Fa) * Sa / (2 Fa)) mod 65536``.
+
+Every ``theta`` lies strictly between 0 and 16,384, so the grid never folds over.
+
+Rotation CORDIC
+~~~~~~~~~~~~~~~
+
+The delay unit uses one rotation function ``rot(t)`` of a 16-bit angle, which returns
+``(c, s)``, close to ``16384 * (cos, sin)``. It uses 18-bit signed ``x`` and ``y`` and a
+signed angle ``z``:
+
+1. ``q = t >> 14`` and ``z = t mod 16384``. The start vector is (9949, 0), (0, 9949),
+   (-9949, 0) or (0, -9949) for q = 0, 1, 2 or 3.
+2. For i = 0 to 13: if ``z >= 0`` then ``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``,
+   else ``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``.
+3. ``(c, s) = (x, y)``.
+
+9949 is ``round(16384 / 1.64676)``, which removes the CORDIC gain.
+
+Delay unit
+~~~~~~~~~~
+
+Microphone m has coordinates ``X_m`` and ``Y_m`` (``MIC_m``, signed 16 bits). The unit is
+``c / (Df * 65536)``, with ``Df`` = 31.25 Hz the bin spacing and ``c`` the speed of sound,
+about 0.1675 mm at 343 m/s. The array is taken as planar, so only X and Y count. For a
+direction ``(theta, phi)``:
+
+1. ``(c_t, s_t) = rot(theta)`` and ``(c_p, s_p) = rot(phi)``.
+2. ``u_x = (s_t * c_p + 8192) >>> 14`` and ``u_y = (s_t * s_p + 8192) >>> 14``.
+3. For pair (i, j): ``D = ((X_j - X_i) * u_x + (Y_j - Y_i) * u_y + 8192) >>> 14``, and
+   ``P = D mod 65536``.
+4. The step phasor is ``rnd4(rot(P))`` and the start phasor is
+   ``rnd4(rot((4 P) mod 65536))``, where ``rnd4(c, s) = ((c + 8) >>> 4, (s + 8) >>> 4)``
+   wrapped to 12 bits.
+
+Phasors are 12-bit signed with 1,024 as unity. The start phasor belongs to bin 4.
+
+Lane
+~~~~
+
+A lane holds one direction for a batch. For every pair p = 0 to 27 and bin index
+n = 0 to 127 it runs:
+
+1. ``W = start`` of pair p at n = 0, else ``W = cmul(W, step)`` of the previous bin.
+2. ``acc = acc + b_I * W_I - b_Q * W_Q``, wrapped to 32 bits.
+
+with ``cmul((a, b), (c, d)) = ((a c - b d + 512) >>> 10, (a d + b c + 512) >>> 10)``,
+each part wrapped to 12 bits. ``acc`` starts at 0 for each batch, and its final value is the
+direction's power, a signed 32-bit number. The steering phasor for bin 4 + n is therefore
+close to ``exp(j 2 pi (4 + n) P / 65536)``, and the pair term is largest when the direction
+matches the talker's.
+
+Local maxima
+~~~~~~~~~~~~
+
+Direction ``u`` beats direction ``v`` when ``power(u) > power(v)``, or when the powers are
+equal and ``u < v`` (index order). The neighbours of coarse direction (e, a) are every
+(e', a') with ``|e' - e| <= 1``, ``0 <= e' < E`` and ``a' = (a + k) mod A`` for k in
+{-1, 0, 1}, other than (e, a) itself. In the row nearest straight below (e = 0) every
+direction of that row is also a neighbour, because those directions lie within one
+elevation step of each other. A local maximum is a direction that beats all its neighbours.
+
+The peak search chooses four peaks, strongest first: the local maxima that beat all other
+local maxima, in order. When there are fewer than four local maxima, the remaining places are
+filled with the strongest other directions, in order, and marked as fills. A grid always has
+at least one local maximum (the strongest direction), and fills come after every local
+maximum.
+
+Refinement
+~~~~~~~~~~
+
+Refined index ``f = r * F + o`` (F = Fe * Fa) scores offset o of peak r. The fine power bank
+holds the power of f at word f. The refined direction of peak r is the offset whose power
+beats that of every other offset of the same peak, by the rule above with the offset as
+index. The refined peak carries its coarse index, offset, fine power and fill mark.
+
+Talker slots
+~~~~~~~~~~~~
+
+A peak's level is ``clamp(power >>> 16, 0, 8191)``. Each slot s = 0 to 3 holds active, coarse,
+offset, level and a miss count. ``THRESHOLD`` and ``HOLD`` come from the ``TRACK`` shadow.
+After each frame the slots change in three steps, each taking the state left by the one
+before:
+
+1. Match. For each refined peak r = 0 to 3 that is not a fill and whose level is at least
+   ``THRESHOLD``: the lowest-numbered slot that was active at the frame start, is not matched
+   yet, and whose coarse direction is the peak's or one of its neighbours (local maxima rule)
+   takes the peak's coarse, offset and level, and its miss count becomes 0. A peak that
+   finds no slot is new.
+2. New. Each new peak, in order, takes the lowest-numbered slot that was inactive at the
+   frame start and is still free. It becomes active with the peak's fields and miss count 0.
+   A new peak that finds no slot is not reported.
+3. Miss. Every slot that was active at the frame start and was not matched increments its
+   miss count (saturating at 15). When the count exceeds ``HOLD`` the slot becomes inactive.
+
+The report of the frame shows the slots after step 3.
+
+Frame schedule and throughput
+-----------------------------
+
+A full-grid frame scores 768 directions, 2,752,512 lane-cycles. With four lanes that is 192
+batches of 3,584 cycles, 688,128 cycles, plus about 1,100 cycles of pair building, a scan of
+at most 4,608 coarse-bank reads and a few hundred cycles of pipeline fill at each pass
+start. The frame period is 1,200,000 cycles (16 ms at 75 MHz). Three lanes need about
+925,000 cycles and six about 465,000. The throughput figure ``frame_cycles`` is measured by
+the testbench's workload run as the clk_core cycles between the last report words of two
+consecutive full-grid frames, with the source offering each frame as soon as ``spec_ready``
+allows.
+
+The test grid scores 64 directions (16 batches at four lanes, about 58,000 cycles) and
+serves only to shorten simulation.
+
+The intake fills one frame buffer while the correlator works on the other, so a frame's
+intake overlaps the previous frame's scoring. Pair building needs the pair banks, which the
+correlator reads until its last fine batch, so pair building follows the previous frame's
+scoring. A frame starts only when the report buffer is empty and no finished frame waits for it.
+
+The broadcast stalls in one case: at a pair boundary where some valid lane has not yet
+received its next start and step phasors. This happens at the start of each pass, while the
+delay unit computes the first pair, and never inside a pass, because the delay unit is one
+pair ahead and needs at most 60 cycles a pair. Results leave the lanes within ``LANES``
+cycles of a batch end, long before the next batch ends, so the peak search never holds the
+broadcast. The fine pass waits for the scan, and a frame waits for report space.
+
+Units and connections
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - does
+   * - reset synchronizers
+     - ``srp_reset_sync``
+     - each
+     - asynchronous assertion, two-stage release, bypassed by ``test_mode``
+   * - register port
+     - ``srp_reg_port``
+     - clk_reg
+     - four-phase handshake, request level to the core, read data capture
+   * - register file
+     - ``srp_regs``
+     - clk_core
+     - request synchronizer, registers, shadows, apply, status, window requests
+   * - intake
+     - ``srp_intake``
+     - clk_core
+     - word order check, CORDIC, phase bank writes, drop counter
+   * - pair builder
+     - ``srp_pair_builder``
+     - clk_core
+     - phase differences, phasor table, pair bank writes
+   * - delay unit
+     - ``srp_delay_unit``
+     - clk_core
+     - direction angles, rotation CORDIC, projections, phasor bus
+   * - correlator
+     - ``srp_correlator``
+     - clk_core
+     - pass and batch sequencing, pair bank reads, broadcast, lane valid mask, result
+       readout
+   * - lane
+     - ``srp_lane``
+     - clk_core
+     - phasor loop and accumulator
+   * - peak search
+     - ``srp_peak_search``
+     - clk_core
+     - power bank writes, local-maxima scan, refinement best, memory window
+   * - talker slots
+     - ``srp_talker``
+     - clk_core
+     - slot update
+   * - report
+     - ``srp_report``
+     - clk_core
+     - report buffer and ``rpt_*`` port
+   * - frame control
+     - ``srp_frame_ctrl``
+     - clk_core
+     - frame start, shadow load strobe, frame numbers
+   * - memory wrappers
+     - ``srp_sram_512x32``, ``srp_sram_1024x8``, ``srp_sram_256x32``
+     - clk_core
+     - port 0 of one macro, port 1 tied off, read data register at the macro
+   * - clock gate
+     - ``srp_clock_gate``
+     - each
+     - the kit's ``sdlclkp`` with ``scan_en`` on its test enable
+   * - synchronizer
+     - ``srp_sync``
+     - each
+     - two-stage synchronizer of one bit
+
+Memory wrappers
+~~~~~~~~~~~~~~~
+
+Every wrapper has the same ports: ``clk``, ``en``, ``we``, ``addr``, ``wdata``, ``rdata``.
+A request in cycle t is taken by the macro at the end of cycle t. The macro drives its read
+data after the falling edge of cycle t + 1, the wrapper's read register takes it at the end
+of that cycle, and ``rdata`` is valid in cycle t + 2 and holds until the next read. The read
+register sits in a row along the macro's data pins, because the macro's output may drive
+only 27.6 fF. Port 1 is tied inactive (``csb1`` high).
+
+Connections between units
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All signals are in clk_core unless noted. A pulse is high for one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - ``srp_intake``
+     - ``srp_frame_ctrl``
+     - ``buffer_full[1:0]``: frame buffer b holds a complete frame
+   * - ``srp_frame_ctrl``
+     - ``srp_pair_builder``
+     - ``build_start`` (pulse), ``build_buffer``: which frame buffer to read
+   * - ``srp_pair_builder``
+     - ``srp_intake``
+     - ``phase_rd_en``, ``phase_rd_buffer``, ``phase_rd_addr[9:0]``; returns
+       ``phase_rd_data[7:0]`` two cycles later; ``buffer_release[1:0]`` (pulse) frees a buffer
+   * - ``srp_pair_builder``
+     - ``srp_correlator``
+     - ``pair_wr_en[3:0]``, ``pair_wr_addr[8:0]``, ``pair_wr_data[127:0]`` (bank b in bits
+       32b + 31 to 32b); the correlator owns the pair banks and passes these writes through
+       while it is idle
+   * - ``srp_pair_builder``
+     - ``srp_frame_ctrl``, ``srp_correlator``
+     - ``build_done`` (pulse); the correlator starts its coarse pass on it
+   * - ``srp_frame_ctrl``
+     - ``srp_regs``, ``srp_peak_search``, ``srp_talker``
+     - ``frame_start`` (pulse, in the cycle of ``build_start``; the frame start of the
+       interface document), ``frame_number[12:0]`` (number of the frame in process, valid from
+       ``frame_start`` until its report is stored), ``busy``
+   * - ``srp_correlator``
+     - ``srp_frame_ctrl``
+     - ``corr_busy``: the pair banks are in use from ``frame_start`` to the last fine result
+   * - ``srp_correlator``
+     - ``srp_delay_unit``
+     - ``pass_start`` (pulse), ``pass_fine``; ``next_free``: every lane's next-phasor
+       registers are empty
+   * - ``srp_delay_unit``
+     - ``srp_correlator``, lanes
+     - ``phasor_valid``, ``phasor_lane[2:0]``, ``phasor_step`` (0 start, 1 step),
+       ``phasor_data[23:0]`` (I in bits 23:12, Q in bits 11:0); one word per cycle at most,
+       2 x ``LANES`` words for each pair, all lanes, after ``next_free`` rises
+   * - ``srp_correlator``
+     - ``srp_lane`` x ``LANES``
+     - ``bin_valid``, ``bin_data[15:0]`` (b_I in bits 15:8), ``pair_first`` (first bin of a
+       pair), ``batch_first`` (first bin of a batch), ``load_next``; each lane returns
+       ``power[31:0]``
+   * - ``srp_correlator``
+     - ``srp_peak_search``
+     - ``result_valid``, ``result_fine``, ``result_index[8:0]`` (coarse c or refined f),
+       ``result_power[31:0]``; ``coarse_done`` (pulse after the last coarse result)
+   * - ``srp_peak_search``
+     - ``srp_correlator``, ``srp_delay_unit``
+     - ``peaks_valid`` (level, from the end of the scan until ``frame_start``),
+       ``peak_coarse[35:0]`` (peak r in bits 9r + 8 to 9r)
+   * - ``srp_peak_search``
+     - ``srp_talker``
+     - ``refined_valid``, ``refined_ready``, ``refined_coarse[35:0]``,
+       ``refined_offset[23:0]``, ``refined_power[127:0]``, ``refined_fill[3:0]``
+   * - ``srp_talker``
+     - ``srp_report``
+     - ``report_valid``, ``report_ready``, ``report_words[159:0]`` (word w in bits 32w + 31 to
+       32w)
+   * - ``srp_report``, ``srp_talker``
+     - ``srp_frame_ctrl``
+     - ``results_free``: the talker unit holds no frame and the report buffer is empty, so a
+       new frame can start
+   * - ``srp_intake``, ``srp_peak_search``, ``srp_report``
+     - ``srp_regs``
+     - ``drop_count[15:0]``, ``map_ready``, ``map_frame[12:0]``, ``report_count[15:0]``
+       (reports stored in the report buffer since the core reset)
+   * - ``srp_regs``
+     - datapath
+     - ``cfg_grid``, ``cfg_mic_x[127:0]``, ``cfg_mic_y[127:0]``, ``cfg_threshold[12:0]``,
+       ``cfg_hold[3:0]`` (shadows)
+   * - ``srp_regs``
+     - ``srp_peak_search``
+     - ``window_req`` (level), ``window_addr[9:0]``; returns ``window_ack`` (pulse) and
+       ``window_data[31:0]``
+   * - ``srp_reg_port`` (clk_reg)
+     - ``srp_regs``
+     - ``cross_req`` (level), ``cross_we``, ``cross_addr[7:0]``, ``cross_wdata[31:0]`` (held
+       in clk_reg registers without reset)
+   * - ``srp_regs``
+     - ``srp_reg_port`` (clk_reg)
+     - ``cross_done`` (level), ``cross_rdata[31:0]`` (held in clk_core registers without
+       reset), ``core_ready`` (level)
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing is a level handshake. ``srp_reg_port`` accepts a request when ``reg_req`` is
+high, ``reg_ack`` is low, the synchronized ``core_ready`` is high and the synchronized
+``cross_done`` is low. It copies address, data and direction into its holding registers and
+raises ``cross_req``. ``srp_regs`` synchronizes ``cross_req``; when it is high and
+``cross_done`` is low, it performs the access in one cycle, loads ``cross_rdata`` and raises
+``cross_done`` in the next. When ``srp_reg_port`` sees ``cross_done`` high it captures
+``cross_rdata`` into the ``reg_rdata`` register, drops ``cross_req`` and raises ``reg_ack``.
+``srp_regs`` drops ``cross_done`` when it sees ``cross_req`` low. ``reg_ack`` falls when
+``reg_req`` is low, and a new request needs ``cross_done`` low again.
+
+Each flop is reset only by its own domain's reset, so the outcomes of the interface
+document follow. A core reset clears ``cross_done``; a request still raised is then performed
+again after the reset, which is harmless because no access has a side effect beyond its own
+register. A port reset drops ``cross_req``; the core sees the drop through its synchronizer,
+so the access happens in full or not at all.
+
+Both data crossings (holding registers into the core, ``cross_rdata`` into ``clk_reg``) are
+qualified by a synchronized level and bounded by a maximum delay of one ``clk_core`` period.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - wrapper
+     - macro
+     - contents
+   * - ``u_pair_bank0`` to ``u_pair_bank3``
+     - ``srp_sram_512x32``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - pair phasors, 448 of 512 words used
+   * - ``u_phase_bank0``, ``u_phase_bank1``
+     - ``srp_sram_1024x8``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - phases of one frame each
+   * - ``u_coarse_power``
+     - ``srp_sram_512x32``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - coarse powers
+   * - ``u_fine_power``
+     - ``srp_sram_256x32``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - fine powers
+
+The macros have only a typical Liberty view, so every timing figure through them is an
+estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - registers
+   * - ``clk_core``
+     - ``clk_core``
+     - 13.333 ns
+     - datapath, memories, register file
+   * - ``clk_reg``
+     - ``clk_reg``
+     - 20 ns, asynchronous
+     - register port
+   * - shift
+     - both clock ports
+     - 50 ns
+     - scan chains
+
+The modes are ``func`` and ``shift``. Full scan replaces every flop in eight chains. Chains 0
+to 6 hold clk_core flops, balanced within 10%, and chain 7 holds the clk_reg flops. No chain
+ends on a synchronizer's first stage. Clock gates are the kit's ``sdlclkp`` behind
+``srp_clock_gate``, one for each unit enable and one for each lane's phasor register, with
+``scan_en`` on the test enable. With ``test_mode`` high the reset synchronizers pass the
+reset pin straight through.

@@ -1,0 +1,28 @@
+include = "signoff/srp.limits.toml"
+name = "srp-$variant"
+design = "design.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srp_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
