@@ -60,7 +60,8 @@ vectoring CORDIC with 18-bit signed ``x`` and ``y`` and a 16-bit angle ``z``:
 3. The phase is ``((z + 128) >> 8) mod 256``.
 
 ``x`` stays below 2^17 because the input magnitude is at most 46,341 and the CORDIC gain is
-1.647, so 18 bits never overflow. A word of (0, 0) gives phase 0 by these steps.
+1.647, so 18 bits never overflow. A word of (0, 0) takes the ``y >= 0`` branch in every
+step and gives phase 71.
 
 Pair phasor
 ~~~~~~~~~~~
