@@ -300,7 +300,8 @@ It must not raise ``reg_req`` again before ``reg_ack`` has fallen.
 A request is accepted while ``reg_req`` is high, ``reg_ack`` is low and both domains are out
 of reset. The request is a level, so a request raised while the core is in reset waits and
 is served once the core is ready. An accepted request is performed once in the core and then
-acknowledged. Typical latency from ``reg_req`` to ``reg_ack`` is 4 to 6 ``clk_reg`` cycles.
+acknowledged. The latency from ``reg_req`` to ``reg_ack`` is 6 to 8 ``clk_reg`` cycles, and up to
+10 for a ``WINDOW_DATA`` read.
 
 Registers
 ---------
@@ -361,7 +362,7 @@ Word addresses. Unlisted addresses read as 0 and ignore writes.
    * - 0x08
      - ``WINDOW_DATA``
      - RO
-     - 0
+     - bank content
      - the power bank word at ``WINDOW_ADDR``, read when the request is performed
    * - 0x10 to 0x17
      - ``MIC_0`` to ``MIC_7``
@@ -383,7 +384,7 @@ begins to process a complete frame buffer; every result of that frame uses the s
 they are after it.
 
 A write to ``CONTROL``, ``TRACK`` or any ``MIC_n`` clears a pending ``APPLY``, except a write
-to ``CONTROL`` with bit 1 set, which sets it. A host therefore writes the whole
+to ``CONTROL`` with bit 1 set, which sets it. Writes to other registers leave it alone. A host therefore writes the whole
 configuration and then ``CONTROL`` with ``APPLY`` set, and a frame never mixes two
 configurations. When a write and a frame start meet in one cycle, the load takes the
 values from before the write, and a write that sets ``APPLY`` in that cycle leaves it
@@ -423,12 +424,15 @@ side sees the reset through its synchronizers.
        shadows return to their reset values; ``spec_ready`` and ``rpt_valid`` fall; a report
        in progress is cut; the register port keeps its state and ``reg_ack``
    * - ``rst_core_n`` asserted during a register request
-     - the request is performed after the core reset ends, as if it had been issued then;
+     - the request is acknowledged after the core reset ends; a write leaves either its value
+       or the reset value (when it was performed before the reset, which then cleared it), and
        a read returns the value from before or after the reset
    * - ``rst_reg_n`` asserted
      - ``reg_ack`` falls and the port returns to idle; the core keeps running
    * - ``rst_reg_n`` asserted during a register request
-     - the request is performed completely or not at all, and is not acknowledged
+     - the request is performed completely or not at all; it is not acknowledged if the host
+       drops ``reg_req`` during the reset, and is served again as a new request if the host
+       holds it
    * - both asserted together
      - the whole block returns to its reset state
 

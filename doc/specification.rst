@@ -512,6 +512,6 @@ Clocks, resets and modes
 The modes are ``func`` and ``shift``. Full scan replaces every flop in eight chains. Chains 0
 to 6 hold clk_core flops, balanced within 10%, and chain 7 holds the clk_reg flops. No chain
 ends on a synchronizer's first stage. Clock gates are the kit's ``sdlclkp`` behind
-``srp_clock_gate``, one for each unit enable and one for each lane's phasor register, with
-``scan_en`` on the test enable. With ``test_mode`` high the reset synchronizers pass the
+``srp_clock_gate``. Each lane's phasor register has its own gate, which holds the phasor
+when no bin is broadcast, with ``scan_en`` on the test enable. With ``test_mode`` high the reset synchronizers pass the
 reset pin straight through.
