@@ -1,10 +1,10 @@
-// Peak search. We write every correlator result into the coarse or fine power bank, and on
-// coarse_done we scan the coarse bank for the four strongest local maxima: the row 0 best is
-// found first, then each direction is read with its neighbours and sorted into one top-4
-// list in which a local maximum outranks every other direction, so fills follow the maxima.
-// During the fine pass we keep the best offset of each peak and hand the four refined peaks
-// to the talker after the last fine result. The host's memory window takes any cycle that
-// the result writes leave free, and the scan waits for it.
+// Peak search. We write every correlator result into its power bank, and after coarse_done
+// we scan the coarse bank for the four strongest local maxima. The row 0 best is found
+// first, then every direction is read with its neighbours and sorted into one top-4 list in
+// which a local maximum outranks any other direction, so fills come after the maxima. During
+// the fine pass we keep the best offset of each peak and hand the refined peaks to the talker
+// after the last fine result. The host window takes any cycle that the result writes leave
+// free, and the scan waits for it.
 
 module srp_peak_search (
   input  logic         clk,
@@ -60,11 +60,18 @@ module srp_peak_search (
     end
   end
 
+  // The fine peak and offset are decoded here to keep the grid select out of the
+  // refinement compare.
+  logic [3:0]  fine_select;
+  logic [5:0]  fine_offset;
+
   always_ff @(posedge clk) begin
     if (result_valid) begin
       result_write_fine <= result_fine;
       result_address <= result_index;
       result_data <= result_power;
+      fine_select <= 4'b0001 << (cfg_grid ? result_index[4:3] : result_index[7:6]);
+      fine_offset <= cfg_grid ? {3'd0, result_index[2:0]} : result_index[5:0];
     end
   end
 
@@ -345,14 +352,17 @@ module srp_peak_search (
   end
 
   // top-4 insertion
-  // The candidate walks down the list one entry per cycle and swaps with every entry that it
-  // beats, so the list stays sorted. A direction takes at least 9 scan steps, so the walk of
-  // 4 cycles is over before the next candidate comes.
+  // The candidate walks down the list and swaps with every entry that it beats, so the list
+  // stays sorted. Each entry takes two cycles, compare and then swap, to keep the wide
+  // compare off the swap enables. A direction takes at least 9 scan steps, so the walk of 8
+  // cycles is over before the next candidate comes.
   logic        cand_valid;
   logic        cand_max;
   logic [31:0] cand_power;
   logic [8:0]  cand_index;
   logic [1:0]  insert_step;
+  logic        insert_phase;
+  logic        swap_due;
   logic        cand_load;
   logic        cand_new_max;
 
@@ -381,21 +391,29 @@ module srp_peak_search (
                      | ((cand_max == entry_max)
                         & (($signed(cand_power) > $signed(entry_power))
                            | ((cand_power == entry_power) & (cand_index < entry_index))));
-  assign cand_swap = insert_busy & cand_valid & cand_wins;
+  assign cand_swap = insert_busy & insert_phase & swap_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       insert_busy <= 1'b0;
       insert_step <= 2'd0;
+      insert_phase <= 1'b0;
+      swap_due <= 1'b0;
       cand_valid <= 1'b0;
     end else if (cand_load) begin
       insert_busy <= 1'b1;
       insert_step <= 2'd0;
+      insert_phase <= 1'b0;
       cand_valid <= 1'b1;
     end else if (insert_busy) begin
-      insert_step <= insert_step + 2'd1;
-      if (insert_step == 2'd3) begin
-        insert_busy <= 1'b0;
+      insert_phase <= ~insert_phase;
+      if (~insert_phase) begin
+        swap_due <= cand_valid & cand_wins;
+      end else begin
+        insert_step <= insert_step + 2'd1;
+        if (insert_step == 2'd3) begin
+          insert_busy <= 1'b0;
+        end
       end
       if (cand_swap) begin
         cand_valid <= entry_valid;
@@ -453,8 +471,6 @@ module srp_peak_search (
   end
 
   // refinement
-  logic [1:0]  fine_peak;
-  logic [5:0]  fine_offset;
   logic        best_seen [4];
   logic [31:0] best_power [4];
   logic [5:0]  best_offset [4];
@@ -462,12 +478,24 @@ module srp_peak_search (
   logic [8:0]  fine_count;
   logic        fine_last;
 
-  assign fine_peak = cfg_grid ? result_address[4:3] : result_address[7:6];
-  assign fine_offset = cfg_grid ? {3'd0, result_address[2:0]} : result_address[5:0];
-  assign fine_wins = ~best_seen[fine_peak]
-                     | ($signed(result_data) > $signed(best_power[fine_peak]))
-                     | ((result_data == best_power[fine_peak])
-                        & (fine_offset < best_offset[fine_peak]));
+  logic        peak_seen;
+  logic [31:0] peak_power;
+  logic [5:0]  peak_offset;
+
+  always_comb begin
+    peak_seen = 1'b0;
+    peak_power = 32'd0;
+    peak_offset = 6'd0;
+    for (int r = 0; r < 4; r++) begin
+      peak_seen = peak_seen | (fine_select[r] & best_seen[r]);
+      peak_power = peak_power | ({32{fine_select[r]}} & best_power[r]);
+      peak_offset = peak_offset | ({6{fine_select[r]}} & best_offset[r]);
+    end
+  end
+
+  assign fine_wins = ~peak_seen
+                     | ($signed(result_data) > $signed(peak_power))
+                     | ((result_data == peak_power) & (fine_offset < peak_offset));
   assign fine_last = fine_count == (cfg_grid ? 9'd31 : 9'd255);
 
   for (genvar r = 0; r < 4; r++) begin : g_best
@@ -476,13 +504,13 @@ module srp_peak_search (
         best_seen[r] <= 1'b0;
       end else if (frame_start) begin
         best_seen[r] <= 1'b0;
-      end else if (fine_write & fine_wins & (fine_peak == 2'(r))) begin
+      end else if (fine_write & fine_wins & fine_select[r]) begin
         best_seen[r] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (fine_write & fine_wins & (fine_peak == 2'(r))) begin
+      if (fine_write & fine_wins & fine_select[r]) begin
         best_power[r] <= result_data;
         best_offset[r] <= fine_offset;
       end

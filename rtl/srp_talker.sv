@@ -141,8 +141,10 @@ module srp_talker (
             peak_placed[peak] <= 1'b1;
           end
           {peak, slot} <= {peak, slot} + 4'd1;
-          if ({peak, slot} == 4'd15) begin
-            state <= (state == TALK_MATCH) ? TALK_NEW : TALK_MISS;
+          if (({peak, slot} == 4'd15) & (state == TALK_MATCH)) begin
+            state <= TALK_NEW;
+          end else if ({peak, slot} == 4'd15) begin
+            state <= TALK_MISS;
           end
         end
 

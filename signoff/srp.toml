@@ -26,3 +26,9 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
