@@ -390,9 +390,10 @@ All signals are in clk_core unless noted. A pulse is high for one cycle.
        2 x ``LANES`` words for each pair, all lanes, after ``next_free`` rises
    * - ``srp_correlator``
      - ``srp_lane`` x ``LANES``
-     - ``bin_valid``, ``bin_data[15:0]`` (b_I in bits 15:8), ``pair_first`` (first bin of a
-       pair), ``batch_first`` (first bin of a batch), ``load_next``; each lane returns
-       ``power[31:0]``
+     - ``bin_valid``, ``bin_data[15:0]`` (b_I in bits 15:8), ``batch_first``, ``batch_last``,
+       ``load_next`` (reload with the pair's last bin), and ``bin_ahead`` and ``load_ahead``, the
+       same strobes one cycle early, which drive the lane's clock gate enable and Booth digit
+       clear; each lane returns ``power[31:0]``
    * - ``srp_correlator``
      - ``srp_peak_search``
      - ``result_valid``, ``result_fine``, ``result_index[8:0]`` (coarse c or refined f),

@@ -291,6 +291,8 @@ module srp_correlator #(
       .phasor_lane  (phasor_lane),
       .phasor_step  (phasor_step),
       .phasor_data  (phasor_data),
+      .bin_ahead    (read_bin[1]),
+      .load_ahead   (read_load[1]),
       .bin_valid    (bin_valid),
       .bin_data     (bin_data),
       .batch_first  (batch_first),

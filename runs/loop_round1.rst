@@ -1,0 +1,131 @@
+Phasor loop, round 1
+====================
+
+The first passing lane (commit c8d0b30) stepped its phasor with four behavioural 12 x 12
+products, two adders with the rounding constant, and a reload-or-hold select in front of the
+phasor register. Synthesis builds the products from gates without recoding, and the loop came
+out 34 gates deep with 0.35 ns of slack at ss before placement, too little for the wires that
+placement adds. Its accumulate multiplier had 0.66 ns, short of the 1.5 ns that the low-cut
+ECO needs.
+
+What changed
+------------
+
+The loop now has no select. Each pair's step is Booth-recoded into registers (six radix-4
+digits of each part, with the signs of -d kept as well), and each phasor part sums its twelve
+partial-product rows and one constant row in a Wallace tree of five carry-save levels,
+followed by one adder. The constant row holds the rounding bit and the correction for the
+inverted row sign bits. A reload clears the digit registers in the cycle before the load, and
+the constant row then holds the start phasor at bit 10, so that the tree returns the start
+exactly. Hold is the lane's clock gate, whose enable is now a lane flop set one cycle ahead.
+
+To give the lane these early strobes, the correlator passes the inputs of its broadcast
+register, ``bin_ahead`` and ``load_ahead``, to every lane. No other correlator signal changed.
+The specification's connection table does not list the two signals yet.
+
+The accumulate multiplier was rewritten the same way: the bin is recoded on its way into the
+copy register, and the term is nine rows in four carry-save levels and one adder. The
+latencies of the term, the sum and ``power`` are unchanged.
+
+The lane relies on one property of the phasor bus: no start word arrives in the cycle of
+``load_ahead``, because the delay unit sends nothing between a full set of words and the
+load. The assertion ``start_held_for_load`` checks it. It held over the workload with
+Verilator assertions enabled.
+
+Lockstep and bench
+------------------
+
+``scripts/lockstep.sh c8d0b30 round1`` compared every top-level output in every cycle of the
+sustained workload::
+
+    LOCKSTEP PASS core_cycles 1389285 report_words 10
+
+A copy of the same run with a wrong sign correction in the lane (12'h559) failed with eight
+mismatches, so the comparison does see the lane. The bench (sign-off stages lock, design and
+bench) passed 16 of 16 items with ``bench_frame_cycles`` at 694,000. The LANES 3, 5 and 6
+test-grid cases passed as well.
+
+Timing
+------
+
+We synthesized ``srp_lane`` alone through the ORFS synthesis with the settings of
+``flow/config.mk``, and also took the lane modules out of a synthesis of the whole block. The
+timing uses OpenSTA with the ss_100C_1v60 Liberty at 13.333 ns, 0.4 ns setup uncertainty and
+derates of 0.95 and 1.05. Every flop is swapped for its scan twin (sdfxtp_1, sdfrtp_1) before
+timing. Every net carries 3 fF plus 2 fF per sink as a wire allowance, the clocks are ideal,
+and the lane inputs arrive 1.5 ns after the clock from a buf_4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path (slack in ns)
+     - c8d0b30, lane alone
+     - round 1, lane alone
+     - c8d0b30, in block
+     - round 1, in block
+   * - loop, phasor to phasor
+     - 0.347
+     - 2.131
+     - 0.027
+     - 2.191
+   * - accumulate, copy to term
+     - 0.663
+     - 2.948
+     - 0.496
+     - 3.084
+   * - accumulate, term to sum and power
+     - 0.854
+     - 2.611
+     - 0.936
+     - 2.677
+   * - cells per lane
+     - 11,018
+     - 7,691
+     - 10,886 to 10,970
+     - 8,028 to 8,032
+   * - flops per lane
+     - 227
+     - 280
+     -
+     -
+
+The loop path of round 1, lane alone::
+
+    Startpoint: phasor[16]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: phasor[9]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+         5    0.023    0.354    0.844    0.844 ^ phasor[16]$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_1)
+        10    0.047    0.373    0.562    1.406 ^ _08036_/X (sky130_fd_sc_hd__buf_2)
+                                        10.306   data arrival time
+                               -0.496   12.437   library setup time
+                                         2.131   slack (MET)
+
+and of c8d0b30::
+
+    Startpoint: phasor[22]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: phasor[10]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+                                        12.089   data arrival time
+                                         0.347   slack (MET)
+
+Note that ABC maps for area against its 6.8 ns target, so paths with room are stretched
+toward that target, and these slacks are partly ABC's choice rather than the structure's own
+margin. The round 1 loop is still 30 gates deep, because the full adders are built from NAND
+gates. The enable of the lane clock gate has 11.9 ns of slack.
+
+First attempt
+-------------
+
+The first version changed only the loop and kept the behavioural accumulate multiplier. It
+matched the reference lane in our unit comparison and the loop had 1.79 ns of slack, but the
+copy-to-term path had 1.38 ns, below the 1.5 ns kept for the ECO. Recoding the bin and writing
+the term tree out gave the figures above.
+
+Not checked
+-----------
+
+- Timing after placement, clock tree and routing, and the latency that the lane clock gate
+  adds to the phasor register's clock.
+- Hold, the ff corner and shift mode.
+- Gate-level simulation and formal equivalence of the new lane.
+- The lane cell count is about three times the 2,750 planned for a lane. The full adders are
+  built from NAND gates because the adder map is empty, and a plain Yosys and ABC synthesis
+  of the same lane gives 3,166 cells (4,401 for c8d0b30).
