@@ -300,8 +300,9 @@ It must not raise ``reg_req`` again before ``reg_ack`` has fallen.
 A request is accepted while ``reg_req`` is high, ``reg_ack`` is low and both domains are out
 of reset. The request is a level, so a request raised while the core is in reset waits and
 is served once the core is ready. An accepted request is performed once in the core and then
-acknowledged. The latency from ``reg_req`` to ``reg_ack`` is 6 to 8 ``clk_reg`` cycles, and up to
-10 for a ``WINDOW_DATA`` read.
+acknowledged. Counted from the ``clk_reg`` edge that first sees ``reg_req`` high to the edge
+that first sees ``reg_ack`` high, the latency is 6 to 8 cycles, and up to 11 for a
+``WINDOW_DATA`` read, which waits for the power bank port.
 
 Registers
 ---------

@@ -116,6 +116,7 @@ class Case:
     configs: dict
     segments: list
     checks: list = field(default_factory=list)
+    located: bool = True
 
 
 def good_segment(rng, config, talkers, frames):
@@ -222,6 +223,25 @@ def case_malformed():
     return case
 
 
+def case_ties():
+    zero = model.Config(1, (0,) * model.MICS, (0,) * model.MICS, 200, 2)
+    tiny = make_config(1, 0.2, 200, 2)
+    circle = make_config(1, 60, 200, 2)
+    rng = np.random.default_rng(1010)
+    four = [(1.0, 60.0, 20.0), (1.0, 60.0, 110.0), (1.0, 60.0, 200.0), (1.0, 60.0, 290.0)]
+    frame_configs = [zero, tiny, circle, circle]
+    frame_talkers = [[(1.0, 40.0, 100.0)], [(1.0, 40.0, 100.0), (0.7, 60.0, 250.0)], four, []]
+    samples = [talker_frame(rng, config, talkers)
+               for config, talkers in zip(frame_configs, frame_talkers)]
+    words = [w for frame in samples for w in model.frame_words(frame)]
+    writes = {f: model.config_writes(config) + [apply_write(config)]
+              for f, config in enumerate(frame_configs[:3])}
+    segment = Segment(words, writes, frame_configs, frame_talkers, 4)
+    case = Case("ties", {"A": zero, "B": tiny, "C": circle}, [segment], located=False)
+    case.checks.append(check_ties)
+    return case
+
+
 def case_backpressure():
     config = make_config(1, 60, 200, 2)
     rng = np.random.default_rng(1008)
@@ -255,6 +275,32 @@ def check_strongest_talker(case):
             require(strongest in near_set(grid, target),
                     f"{case.name} segment {s} frame {record.number}: strongest coarse "
                     f"{strongest} is not next to talker direction {target}")
+
+
+def check_ties(case):
+    records = case.segments[0].records
+
+    # all directions equal, so the index order decides everything
+    result = records[0].result
+    require(len(set(result.coarse_powers)) == 1 and len(set(result.fine_powers)) == 1,
+            f"{case.name} frame 0: powers are not all equal")
+    require(result.peaks == [(0, False), (1, True), (2, True), (3, True)],
+            f"{case.name} frame 0: peaks {result.peaks}")
+    require(all(offset == 0 for _, offset, _, _ in result.refined),
+            f"{case.name} frame 0: refined offsets are not 0")
+
+    # tied powers among the peaks
+    result = records[1].result
+    powers = [result.coarse_powers[c] for c, _ in result.peaks]
+    require(len(set(powers)) < len(powers), f"{case.name} frame 1: no tie among the peaks")
+
+    # four local maxima, then a frame of noise below every one of them
+    strong = records[2].result
+    require(not any(fill for _, fill in strong.peaks),
+            f"{case.name} frame 2: fewer than four local maxima")
+    weakest = min(strong.coarse_powers[c] for c, _ in strong.peaks)
+    require(max(records[3].result.coarse_powers) < weakest,
+            f"{case.name} frame 3: noise reaches the peaks of frame 2")
 
 
 def check_weaker_found(case):
@@ -427,7 +473,7 @@ def summary(case):
 
 def main():
     started = time.time()
-    builders = [case_workload, case_talkers2, case_talkers4, case_fills, case_window,
+    builders = [case_workload, case_talkers2, case_talkers4, case_fills, case_window, case_ties,
                 case_config, case_malformed, case_backpressure]
     misses = []
 
@@ -444,7 +490,9 @@ def main():
         write_case(case)
         print(summary(case))
 
-        checks = [check_segment_counts, check_strongest_talker] + case.checks
+        checks = [check_segment_counts] + case.checks
+        if case.located:
+            checks.append(check_strongest_talker)
         if case.name == "talkers2":
             checks.append(check_scalar_against_vector)
         if case.name == "workload":

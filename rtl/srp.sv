@@ -1,7 +1,7 @@
 // Dedza-SRP talker localizer, top level
 
 module srp #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

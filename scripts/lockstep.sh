@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Compare the working tree's RTL with the RTL of a reference commit, every output in every cycle
-# usage: scripts/lockstep.sh REFERENCE_COMMIT [NAME]
+# usage: scripts/lockstep.sh REFERENCE_COMMIT [NAME]   (LANES=N sets both copies, default 3)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,7 +23,7 @@ done
 
 current=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module srp_lockstep_tb -Mdir "$out/obj" \
+    --top-module srp_lockstep_tb -GLANES="${LANES:-3}" -Mdir "$out/obj" \
     tests/models/sky130_fd_sc_hd__sdlclkp_1.v "$out"/models/*.v \
     $current "$out"/ref/*.sv tests/lockstep/srp_lockstep_tb.sv > "$out/build.log" 2>&1 \
     || { tail -30 "$out/build.log"; echo "LOCKSTEP FAIL build"; exit 1; }

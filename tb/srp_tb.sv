@@ -7,6 +7,9 @@ module srp_tb;
   localparam int LIST_MAX = 1024;
   localparam int FRAME_WORDS = 1024;
   localparam int REG_TIMEOUT = 400;
+  localparam int REG_LATENCY_MIN = 6;
+  localparam int REG_LATENCY_MAX = 8;
+  localparam real REG_SETTLE_NS = 200.0;
   localparam real REG_PERIOD = 20.0;
   localparam real RESET_MIN_NS = 80.0;
   localparam int WINDOW_FRAMES = 3;
@@ -97,6 +100,8 @@ module srp_tb;
   int          reg_port_resets;
   real         core_reset_time;
   real         reg_reset_time;
+  real         core_release_time;
+  real         reg_release_time;
   logic        reg_hold_through_reset;
 
   // Spectrum source
@@ -110,6 +115,12 @@ module srp_tb;
   longint      words_sent;
   int          spec_ready_changes;
   logic        spec_ready_level;
+
+  // Intake word order as the block sees it
+  int          intake_index;
+  logic        intake_hunting;
+  int          frames_complete;
+  int          ready_checked;
 
   // Report sink and parser
   logic [31:0] expected_reports [$];
@@ -133,6 +144,7 @@ module srp_tb;
   int          reg_accesses;
   int          reg_latency_min;
   int          reg_latency_max;
+  int          reg_latency_checked;
 
   // Files
   logic [31:0] list [0:LIST_MAX-1];
@@ -159,6 +171,7 @@ module srp_tb;
   function automatic void end_run();
     $display("%0d clk_core cycles, %0d words sent, %0d reports received, %0d register accesses (latency %0d to %0d clk_reg cycles)",
              core_cycle, words_sent, reports_received, reg_accesses, reg_latency_min, reg_latency_max);
+    $display("spec_ready checked in %0d cycles, latency bound in %0d accesses", ready_checked, reg_latency_checked);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -257,6 +270,9 @@ module srp_tb;
     source_abort = 1'b1;
     expected_reports.delete();
     reports_since_reset = 0;
+    intake_index = 0;
+    intake_hunting = 1'b0;
+    frames_complete = 0;
     last_map_frame = -1;
     if (report_fill != 0) report_cut_allowed = 1'b1;
     report_restart_due = 1'b1;
@@ -264,6 +280,12 @@ module srp_tb;
 
   function automatic void release_core_reset();
     rst_core_n = 1'b1;
+    core_release_time = $realtime;
+  endfunction
+
+  function automatic void release_reg_reset();
+    rst_reg_n = 1'b1;
+    reg_release_time = $realtime;
   endfunction
 
   function automatic void assert_reg_reset();
@@ -284,7 +306,7 @@ module srp_tb;
     wait_clear_of_edges(1'b0, 1'b1);
     assert_reg_reset();
     #(length);
-    rst_reg_n = 1'b1;
+    release_reg_reset();
   endtask
 
   task automatic pulse_both_resets(real length);
@@ -293,7 +315,7 @@ module srp_tb;
     assert_reg_reset();
     #(length);
     release_core_reset();
-    rst_reg_n = 1'b1;
+    release_reg_reset();
   endtask
 
   // Report parser
@@ -363,14 +385,55 @@ module srp_tb;
     end
   endfunction
 
+  // Intake word order, followed as the block applies it
+  function automatic void track_intake_word();
+    logic first;
+    logic in_order;
+    first = spec_mic == 3'd0 && spec_bin == 8'd4 && !spec_last;
+    in_order = !intake_hunting && spec_mic == 3'(intake_index / 128) && spec_bin == 8'(4 + intake_index % 128)
+              && spec_last == (intake_index == FRAME_WORDS - 1);
+    if (in_order) begin
+      intake_index++;
+      if (intake_index == FRAME_WORDS) begin
+        intake_index = 0;
+        frames_complete++;
+      end
+    end else if (first) begin
+      intake_index = 1;
+      intake_hunting = 1'b0;
+    end else begin
+      intake_index = 0;
+      intake_hunting = 1'b1;
+    end
+  endfunction
+
+  // The next word goes into the buffer of frame n - 2, where n counts complete frames since
+  // the core reset. That buffer is free once report n - 2 is in, and still full while report
+  // n - 3 is not, because frame n - 2 cannot start before the report buffer is empty.
+  function automatic void check_spec_ready();
+    logic next_free;
+    logic next_full;
+    next_free = frames_complete < 2 || reports_since_reset >= frames_complete - 1;
+    next_full = frames_complete >= 3 && reports_since_reset <= frames_complete - 3;
+    if (next_free && spec_ready !== 1'b1)
+      fail($sformatf("spec_ready is low with the next frame buffer free (%0d frames complete, %0d reports)",
+                     frames_complete, reports_since_reset));
+    if (next_full && spec_ready !== 1'b0)
+      fail($sformatf("spec_ready is high with both frame buffers full (%0d frames complete, %0d reports)",
+                     frames_complete, reports_since_reset));
+    if (next_free || next_full) ready_checked++;
+  endfunction
+
   // Core-side checks
   task automatic watch_core();
     logic reset_before;
     logic offered;
     logic [31:0] offered_word;
+    int released;
     reset_before = 1'b0;
     offered = 1'b0;
     offered_word = '0;
+    released = 0;
     forever begin
       @(core_sample);
       if (!rst_core_n) begin
@@ -380,6 +443,7 @@ module srp_tb;
         end
         reset_before = 1'b1;
         offered = 1'b0;
+        released = 0;
         spec_ready_changes++;
         continue;
       end
@@ -387,6 +451,11 @@ module srp_tb;
       if (!core_reset_done) continue;
       if ($isunknown(spec_ready)) fail("spec_ready is unknown");
       if ($isunknown(rpt_valid)) fail("rpt_valid is unknown");
+
+      // spec_ready rises three edges after the reset pin
+      if (released < 4) released++;
+      else check_spec_ready();
+      if (spec_valid === 1'b1 && spec_ready === 1'b1) track_intake_word();
       if (spec_ready !== spec_ready_level) begin
         spec_ready_level = spec_ready;
         spec_ready_changes++;
@@ -450,11 +519,16 @@ module srp_tb;
   task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic acknowledged);
     int resets_at_start;
+    int core_resets_at_start;
     int waited;
+    logic settled;
     acknowledged = 1'b0;
     read_data = '0;
     reg_drive_point();
     resets_at_start = reg_port_resets;
+    core_resets_at_start = core_resets;
+    settled = rst_core_n && rst_reg_n && $realtime - core_release_time >= REG_SETTLE_NS
+              && $realtime - reg_release_time >= REG_SETTLE_NS;
     reg_addr = address;
     reg_we = write;
     reg_wdata = data;
@@ -480,6 +554,16 @@ module srp_tb;
     if (reg_port_resets == resets_at_start && rst_core_n && core_reset_time < $realtime - 2000.0) begin
       if (waited < reg_latency_min) reg_latency_min = waited;
       if (waited > reg_latency_max) reg_latency_max = waited;
+    end
+
+    // Latency counts clk_reg edges from the one that launched reg_req to the one that sees
+    // reg_ack. Accesses that met a reset, or came soon after one, wait for the far domain.
+    if (settled && reg_port_resets == resets_at_start && core_resets == core_resets_at_start
+        && !(address == ADDRESS_WINDOW_DATA && !write)) begin
+      reg_latency_checked++;
+      if (waited < REG_LATENCY_MIN || waited > REG_LATENCY_MAX)
+        fail($sformatf("%s of 0x%02h acknowledged after %0d clk_reg cycles, expected %0d to %0d",
+                       write ? "write" : "read", address, waited, REG_LATENCY_MIN, REG_LATENCY_MAX));
     end
 
     // release
@@ -829,30 +913,45 @@ module srp_tb;
     if (status[0] !== 1'b1 || int'(status[28:16]) != frame) fail($sformatf("STATUS %08h after the map read of frame %0d", status, frame));
   endtask
 
-  task automatic test_window();
+  // Frames go one at a time, each after the report of the one before, with the configuration
+  // that loaded_0.hex names for it.
+  task automatic window_case(string case_name, int frames, int config_count);
     logic [31:0] status;
-    watchdog_cycles = 600_000;
-    load_maps("window", 0, WINDOW_FRAMES);
-    load_config(0, "window", "A");
-    program_config(0);
-    load_stream("window", 0);
+    int loaded [0:3];
+    load_maps(case_name, 0, frames);
+    for (int slot = 0; slot < config_count; slot++) load_config(slot, case_name, $sformatf("%c", 8'h41 + 8'(slot)));
+    void'(load_list($sformatf("tests/cases/%s/loaded_0.hex", case_name)));
+    for (int frame = 0; frame < frames; frame++) loaded[frame] = int'(list[frame + 1]);
+    load_stream(case_name, 0);
     for (int bank = 0; bank < 2; bank++)
       for (int address = 0; address < 512; address++) window_floor[bank][address] = 0;
     read_status(status);
-    if (status != 0) fail($sformatf("STATUS %08h before the first frame, expected 0", status));
+    if (status != 0) fail($sformatf("STATUS %08h before the first frame of %s, expected 0", status, case_name));
 
-    for (int frame = 0; frame < WINDOW_FRAMES; frame++) begin
-      expect_frames("window", 0, frame, 1);
+    for (int frame = 0; frame < frames; frame++) begin
+      if (frame == 0 || loaded[frame] != loaded[frame - 1]) program_config(loaded[frame]);
+      expect_frames(case_name, 0, frame, 1);
       start_source(frame * FRAME_WORDS, FRAME_WORDS);
       while (reports_since_reset < frame + 1) begin
-        if (random_below(4) == 0) read_status(status);
-        else if (random_below(2) == 0) window_read(0, random_below(coarse_words), WINDOW_FRAMES);
-        else window_read(1, random_below(fine_words), WINDOW_FRAMES);
+        case (random_below(8))
+          0, 1: read_status(status);
+          2: reg_write(ADDRESS_WINDOW_DATA, random_word());
+          3, 4: window_read(0, random_below(coarse_words), frames);
+          default: window_read(1, random_below(fine_words), frames);
+        endcase
       end
       read_full_map(frame);
     end
-    check_segment_end("window", 0, WINDOW_FRAMES);
-    $display("%0d window reads checked during frames, %0d of frame 0 not checkable (power-up contents)", window_checked, window_skipped);
+    check_segment_end(case_name, 0, frames);
+  endtask
+
+  // window: the window case, then the ties case after a core reset
+  task automatic test_window();
+    watchdog_cycles = 800_000;
+    window_case("window", WINDOW_FRAMES, 1);
+    pulse_core_reset(RESET_MIN_NS);
+    window_case("ties", 4, 3);
+    $display("%0d window reads checked during frames, %0d of the first frame of a case not checkable (earlier contents)", window_checked, window_skipped);
   endtask
 
   // config: configuration writes in mid-frame with and without APPLY
@@ -1043,6 +1142,21 @@ module srp_tb;
         fail($sformatf("TRACK read cut by a core reset returns %08h, expected %08h or 0", value, track));
       end
       wait_source_idle();
+    end
+
+    // in each cycle after the last word of a frame
+    // The frame is lost with the buffers even while its phases are still in the intake
+    // pipeline, so no frame may start after the reset.
+    for (int delay = 0; delay < 20; delay++) begin
+      logic [31:0] status;
+      start_source(0, FRAME_WORDS);
+      wait_source_idle();
+      wait_core_cycles(delay);
+      pulse_core_reset(RESET_MIN_NS);
+      wait_core_cycles(40);
+      reg_read(ADDRESS_STATUS, status);
+      if (status !== 32'h0)
+        fail($sformatf("STATUS %08h after a core reset %0d cycles after the last word of a frame, expected 0", status, delay));
     end
 
     // normal operation afterwards
@@ -1247,6 +1361,13 @@ module srp_tb;
     end
     reg_write(ADDRESS_WINDOW_DATA, 32'hFFFF_FFFF);
 
+    // WINDOW_DATA writes spread over the clock phases
+    for (int round = 0; round < 12; round++) begin
+      wait_core_cycles(random_range(1, 12));
+      reg_write(ADDRESS_WINDOW_DATA, random_word());
+    end
+    reg_expect(ADDRESS_WINDOW_ADDR, 32'h0, "WINDOW_ADDR after WINDOW_DATA writes");
+
     // read-write fields; CONTROL bit 1 reads back as APPLY pending and bit 2 is LOW_CUT
     for (int pattern = 0; pattern < 4; pattern++) begin
       reg_write(ADDRESS_CONTROL, patterns[pattern]);
@@ -1308,6 +1429,8 @@ module srp_tb;
     reg_port_resets = 0;
     core_reset_time = 0.0;
     reg_reset_time = 0.0;
+    core_release_time = 0.0;
+    reg_release_time = 0.0;
     reg_hold_through_reset = 1'b0;
     stream_length = 0;
     source_busy = 1'b0;
@@ -1318,6 +1441,10 @@ module srp_tb;
     words_sent = 0;
     spec_ready_changes = 0;
     spec_ready_level = 1'b0;
+    intake_index = 0;
+    intake_hunting = 1'b0;
+    frames_complete = 0;
+    ready_checked = 0;
     report_fill = 0;
     report_hunting = 1'b0;
     report_cut_allowed = 1'b0;
@@ -1334,6 +1461,7 @@ module srp_tb;
     reg_accesses = 0;
     reg_latency_min = 1 << 30;
     reg_latency_max = 0;
+    reg_latency_checked = 0;
     coarse_words = 0;
     fine_words = 0;
     last_map_frame = -1;
@@ -1380,7 +1508,7 @@ module srp_tb;
     // power-up reset of both domains
     #(RESET_MIN_NS + 40.0);
     release_core_reset();
-    rst_reg_n = 1'b1;
+    release_reg_reset();
     core_reset_done = 1'b1;
     reg_reset_done = 1'b1;
     wait_core_cycles(4);

@@ -1,6 +1,8 @@
 // Lockstep comparison of the current RTL against a reference copy (modules prefixed ref_)
 `timescale 1ns/1ps
-module srp_lockstep_tb;
+module srp_lockstep_tb #(
+    parameter int LANES = 3
+);
 
     // clocks and resets
     logic clk_core = 0;
@@ -41,7 +43,7 @@ module srp_lockstep_tb;
     outputs_t current;
     outputs_t reference;
 
-    srp dut (
+    srp #(.LANES(LANES)) dut (
         .clk_core, .rst_core_n, .clk_reg, .rst_reg_n,
         .spec_valid, .spec_ready(current.spec_ready), .spec_data, .spec_mic, .spec_bin, .spec_last,
         .rpt_valid(current.rpt_valid), .rpt_ready, .rpt_data(current.rpt_data),
@@ -49,7 +51,7 @@ module srp_lockstep_tb;
         .test_mode, .scan_en, .scan_in, .scan_out(current.scan_out)
     );
 
-    ref_srp ref_dut (
+    ref_srp #(.LANES(LANES)) ref_dut (
         .clk_core, .rst_core_n, .clk_reg, .rst_reg_n,
         .spec_valid, .spec_ready(reference.spec_ready), .spec_data, .spec_mic, .spec_bin, .spec_last,
         .rpt_valid(reference.rpt_valid), .rpt_ready, .rpt_data(reference.rpt_data),
