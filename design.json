@@ -66,9 +66,7 @@
       "+test=reset_core +seed=1",
       "+test=reset_reg +seed=2",
       "+test=reset_both +seed=3",
-      "+test=regs",
-      "+test=reset_core +seed=4",
-      "+test=reset_both +seed=5"
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -32,3 +32,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# ports that the locked limits leave out
+[[timing.port]]
+name = "rst_*"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# In shift mode the functional ports are held to the tester's 20 ns, like the scan ports.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
