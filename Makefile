@@ -76,3 +76,25 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.png $(LOGS) $(REPORTS)
+
+# Checks of the RTL and the bench, the flow through global placement, and the early sign-off
+SIGNOFF_CORES ?= 8
+.PHONY: ci cases lanes lockstep
+
+cases:
+	python3 model/srp_model.py --selftest
+	python3 model/make_cases.py
+	git diff --exit-code -- tests/cases
+
+lanes:
+	scripts/lanes_check.sh 3 5 6
+
+# REF names the reference commit of the phasor loop
+lockstep:
+	scripts/lockstep.sh $(or $(REF),c8d0b30) $(or $(ROUND),current)
+
+ci: cases
+	signoff run signoff/srp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+	$(MAKE) lanes
+	$(MAKE) ci-flow
+	signoff run signoff/srp.toml --early $(BUILD_DIR)/global.odb -j $(SIGNOFF_CORES) --out build/signoff/early

@@ -516,3 +516,91 @@ ends on a synchronizer's first stage. Clock gates are the kit's ``sdlclkp`` behi
 ``srp_clock_gate``. Each lane's phasor register has its own gate, which holds the phasor
 when no bin is broadcast, with ``scan_en`` on the test enable. With ``test_mode`` high the reset synchronizers pass the
 reset pin straight through.
+
+Size
+----
+
+``LANES`` was set once, from the first synthesis (ORFS, sky130hd, commit c8d0b30 with the
+final peak search). It counted 79,699 cells at four lanes: 36,039 outside the lanes and about
+10,900 in each lane. Three lanes (about 68,800) come nearest the planned 37,000, so ``LANES``
+is 3. The count is about twice the plan's because synthesis builds every adder from NAND and
+XOR gates for speed at the slow corner, while the standard-cell area (0.48 mm2 with four
+lanes) is close to the plan's 0.45 mm2. Three lanes need 926,940 cycles a frame in the
+testbench's workload run, 77% of the frame period.
+
+Synthesis of the current RTL (``LANES`` = 3, phasor loop round 1) gives these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells
+   * - ``srp_lane`` (three)
+     - 24,078
+   * - ``srp_delay_unit``
+     - 11,515
+   * - ``srp_intake``
+     - 9,401
+   * - ``srp_pair_builder``
+     - 3,727
+   * - ``srp_peak_search``
+     - 3,600
+   * - ``srp_regs``
+     - 3,011
+   * - ``srp_talker``
+     - 1,434
+   * - ``srp_correlator`` control
+     - 1,010
+   * - memory wrappers
+     - 940
+   * - ``srp_report``
+     - 543
+   * - ``srp_reg_port``
+     - 326
+   * - frame control, synchronizers, clock gates and top
+     - 159
+   * - total, with the eight macros
+     - 59,734
+
+Floorplan
+---------
+
+The core is sized for 45% starting utilization, counted as synthesized standard cells with
+their scan flops plus the macros, over the core area, at an aspect of 1.6:1 with the long
+side south. With 386,746 um2 of cells and 2,019,951 um2 of macros, the core is 2921.9 um by
+1830.6 um and the die 2942.2 um by 1852.3 um.
+
+The pair banks form a quad at the north centre. Banks 0 and 1 (R0) face a canyon with their
+data edges, and banks 2 and 3 (MX) face it from below. The canyon height is
+120 um + 32.5 um per lane (217.5 um for three lanes) and the gap between the quad's columns
+is 80 um. The phase banks stand at the west edge (MY, port-1 pins towards the edge) and the
+power banks at the east edge, each stack with a channel of two halos plus 60 um of rows
+between its banks, so that every data edge faces rows. Every macro has a 20 um halo, and
+a macro whose port-1 pins face the core boundary stands 40 um from it, which leaves rows of
+20 um beyond the halo for taps and tie cells. Soft blockages keep global placement out of
+the quad's gap and the stand-off strips.
+
+All pins are on the south edge on met2 at a 3.68 um pitch, in this order from west to east:
+``spec_data[0]`` to ``spec_data[31]``, ``spec_bin[0]`` to ``spec_bin[7]``, ``spec_mic[0]`` to
+``spec_mic[2]``, ``spec_last``, ``spec_valid``, ``spec_ready``, ``rst_core_n``, ``clk_core``,
+``reg_addr[0]`` to ``reg_addr[7]``, ``reg_we``, ``reg_req``, ``reg_wdata[0]`` to
+``reg_wdata[31]``, ``reg_rdata[0]`` to ``reg_rdata[31]``, ``reg_ack``, ``clk_reg``,
+``rst_reg_n``, ``rpt_data[0]`` to ``rpt_data[31]``, ``rpt_valid``, ``rpt_ready``, ``test_mode``,
+``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``. Each group is
+centred under the unit that serves it.
+
+The power grid has met1 rails, met4 straps of 1.6 um at a 27.14 um pitch over the logic and
+met5 straps of 3.2 um at 27.2 um over the whole core, which also join each macro's met4
+supply ring. Signals route on met1 to met4, so no signal crosses a macro.
+
+Timing budget
+-------------
+
+At ss_100C_1v60 a clk_core path has (13.333 - 0.4) / 1.05 = 12.3 ns of cell and wire delay,
+and a scan flop costs about 0.18 ns more than a plain one. The spectrum inputs arrive 5.3 ns
+after the mean clock arrival, which leaves about 7.6 ns to the first register, and the report
+outputs must leave 6.0 ns before the next edge. The register port has 10 ns each way at
+20 ns. The crossings of the register port are bounded by one clk_core period (13.333 ns),
+without a hold check, because each is qualified by a synchronized level that follows the
+data by at least two cycles of the receiving clock (assertions in ``srp_reg_port`` and
+``srp_regs`` hold the data stable while the level is raised).

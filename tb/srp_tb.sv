@@ -85,13 +85,14 @@ module srp_tb;
   int unsigned random_state;
   int          errors;
   real         core_period;
+  real         core_high;
+  real         core_low;
   real         reg_phase;
   real         core_edge_time;
   real         reg_edge_time;
   longint      core_cycle;
   longint      watchdog_cycles;
-  event        core_sample;
-  event        reg_sample;
+  event        progress;
 
   // Reset bookkeeping
   logic        core_reset_done;
@@ -109,6 +110,12 @@ module srp_tb;
   int          stream_length;
   logic        source_busy;
   logic        source_abort;
+  logic        source_taken;
+  int          source_state;
+  int          source_index;
+  int          source_end;
+  int          source_gap;
+  longint      source_start_cycle;
   int          source_gap_percent;
   int          source_gap_max;
   int          source_corrupt_interval;
@@ -121,6 +128,10 @@ module srp_tb;
   logic        intake_hunting;
   int          frames_complete;
   int          ready_checked;
+  logic        core_reset_before;
+  logic        report_offered;
+  logic [31:0] offered_word;
+  int          core_released;
 
   // Report sink and parser
   logic [31:0] expected_reports [$];
@@ -135,6 +146,7 @@ module srp_tb;
   int          sink_stop_position;
   int          sink_stall_percent;
   int          sink_stall_max;
+  int          sink_stall;
   int          reports_received;
   int          reports_since_reset;
   int          reports_cut;
@@ -145,6 +157,10 @@ module srp_tb;
   int          reg_latency_min;
   int          reg_latency_max;
   int          reg_latency_checked;
+  logic        reg_reset_before;
+  logic        ack_before;
+  logic        req_before;
+  logic [31:0] rdata_before;
 
   // Files
   logic [31:0] list [0:LIST_MAX-1];
@@ -200,17 +216,21 @@ module srp_tb;
   endfunction
 
   // Clocks
+  // Inputs change 1 ns after a rising edge, outputs are sampled 1 ns before one. The source,
+  // the sink and the output checks run inside the clock processes, because every extra
+  // process woken in each cycle costs the simulator more than the checks themselves.
   task automatic run_core_clock();
-    real high;
-    high = core_period / 2.0;
     forever begin
       clk_core = 1'b1;
       core_cycle++;
       core_edge_time = $realtime;
-      #(high);
+      #1.0;
+      drive_sink();
+      drive_source();
+      #(core_high - 1.0);
       clk_core = 1'b0;
-      #(core_period - high - 1.0);
-      ->core_sample;
+      #(core_low - 1.0);
+      sample_core();
       #1.0;
     end
   endtask
@@ -223,29 +243,36 @@ module srp_tb;
       #(REG_PERIOD / 2.0);
       clk_reg = 1'b0;
       #(REG_PERIOD / 2.0 - 1.0);
-      ->reg_sample;
+      sample_reg();
       #1.0;
     end
   endtask
 
-  // Inputs change 1 ns after a rising edge, outputs are sampled 1 ns before one.
-  task automatic core_drive_point();
-    @(posedge clk_core);
-    #1.0;
+  // One delay to the drive point after the count-th rising edge from now, instead of a
+  // wake-up at every edge
+  task automatic wait_core_cycles(int count);
+    if (count > 0) #(core_edge_time + real'(count) * core_period + 1.0 - $realtime);
+    else #1.0;
   endtask
 
-  task automatic wait_core_cycles(int count);
-    repeat (count) @(posedge clk_core);
-    #1.0;
+  // Register-port waits are delays from the last clk_reg edge, and the other waits loop on
+  // the one event progress. Verilator checks every distinct event or wait expression in
+  // each scheduler pass, which costs more than the wake-ups themselves.
+  task automatic wait_reg_drive_point();
+    #(reg_edge_time + REG_PERIOD + 1.0 - $realtime);
+  endtask
+
+  task automatic wait_reg_sample();
+    real next;
+    next = reg_edge_time + REG_PERIOD - 1.0;
+    if (next - $realtime < 0.0005) next += REG_PERIOD;
+    #(next - $realtime);
   endtask
 
   task automatic reg_drive_point();
     real since_edge;
     since_edge = $realtime - reg_edge_time;
-    if (since_edge < 0.999 || since_edge > 1.001) begin
-      @(posedge clk_reg);
-      #1.0;
-    end
+    if (since_edge < 0.999 || since_edge > 1.001) wait_reg_drive_point();
   endtask
 
   function automatic logic clear_of_edge(real last_edge, real period);
@@ -276,6 +303,7 @@ module srp_tb;
     last_map_frame = -1;
     if (report_fill != 0) report_cut_allowed = 1'b1;
     report_restart_due = 1'b1;
+    ->progress;
   endfunction
 
   function automatic void release_core_reset();
@@ -331,6 +359,7 @@ module srp_tb;
     reports_received++;
     reports_since_reset++;
     report_end_cycles.push_back(core_cycle);
+    ->progress;
     if (!sink_check) return;
     if (expected_reports.size() < 5) begin
       fail($sformatf("unexpected report %s", describe_report_word(report_words[0])));
@@ -425,95 +454,72 @@ module srp_tb;
   endfunction
 
   // Core-side checks
-  task automatic watch_core();
-    logic reset_before;
-    logic offered;
-    logic [31:0] offered_word;
-    int released;
-    reset_before = 1'b0;
-    offered = 1'b0;
-    offered_word = '0;
-    released = 0;
-    forever begin
-      @(core_sample);
-      if (!rst_core_n) begin
-        if (reset_before && core_reset_done) begin
-          if (spec_ready !== 1'b0) fail("spec_ready is not low during the core reset");
-          if (rpt_valid !== 1'b0) fail("rpt_valid is not low during the core reset");
-        end
-        reset_before = 1'b1;
-        offered = 1'b0;
-        released = 0;
-        spec_ready_changes++;
-        continue;
+  function automatic void check_core_outputs();
+    if (!rst_core_n) begin
+      if (core_reset_before && core_reset_done) begin
+        if (spec_ready !== 1'b0) fail("spec_ready is not low during the core reset");
+        if (rpt_valid !== 1'b0) fail("rpt_valid is not low during the core reset");
       end
-      reset_before = 1'b0;
-      if (!core_reset_done) continue;
-      if ($isunknown(spec_ready)) fail("spec_ready is unknown");
-      if ($isunknown(rpt_valid)) fail("rpt_valid is unknown");
-
-      // spec_ready rises three edges after the reset pin
-      if (released < 4) released++;
-      else check_spec_ready();
-      if (spec_valid === 1'b1 && spec_ready === 1'b1) track_intake_word();
-      if (spec_ready !== spec_ready_level) begin
-        spec_ready_level = spec_ready;
-        spec_ready_changes++;
-      end
-      if (offered) begin
-        if (rpt_valid !== 1'b1) fail("rpt_valid fell before the offered word was taken");
-        else if (rpt_data !== offered_word)
-          fail($sformatf("rpt_data changed from %08h to %08h while waiting for rpt_ready", offered_word, rpt_data));
-      end
-      if (rpt_valid === 1'b1 && rpt_ready === 1'b1) take_report_word(rpt_data);
-      offered = rpt_valid === 1'b1 && rpt_ready !== 1'b1;
-      offered_word = rpt_data;
+      core_reset_before = 1'b1;
+      report_offered = 1'b0;
+      core_released = 0;
+      spec_ready_changes++;
+      return;
     end
-  endtask
+    core_reset_before = 1'b0;
+    if (!core_reset_done) return;
+    if ($isunknown(spec_ready)) fail("spec_ready is unknown");
+    if ($isunknown(rpt_valid)) fail("rpt_valid is unknown");
+
+    // spec_ready rises three edges after the reset pin
+    if (core_released < 4) core_released++;
+    else check_spec_ready();
+    if (spec_valid === 1'b1 && spec_ready === 1'b1) track_intake_word();
+    if (spec_ready !== spec_ready_level) begin
+      spec_ready_level = spec_ready;
+      spec_ready_changes++;
+    end
+    if (report_offered) begin
+      if (rpt_valid !== 1'b1) fail("rpt_valid fell before the offered word was taken");
+      else if (rpt_data !== offered_word)
+        fail($sformatf("rpt_data changed from %08h to %08h while waiting for rpt_ready", offered_word, rpt_data));
+    end
+    if (rpt_valid === 1'b1 && rpt_ready === 1'b1) take_report_word(rpt_data);
+    report_offered = rpt_valid === 1'b1 && rpt_ready !== 1'b1;
+    offered_word = rpt_data;
+  endfunction
+
+  function automatic void sample_core();
+    source_taken = spec_ready === 1'b1 && rst_core_n === 1'b1;
+    check_core_outputs();
+    if (core_cycle >= watchdog_cycles)
+      abort_run($sformatf("watchdog after %0d clk_core cycles: %0d words sent, %0d reports received, %0d report words still expected",
+                          core_cycle, words_sent, reports_received, expected_reports.size()));
+  endfunction
 
   // Register port checks
-  task automatic watch_reg();
-    logic reset_before;
-    logic ack_before;
-    logic req_before;
-    logic [31:0] rdata_before;
-    reset_before = 1'b0;
-    ack_before = 1'b0;
-    req_before = 1'b0;
-    rdata_before = '0;
-    forever begin
-      @(reg_sample);
-      if (!rst_reg_n) begin
-        if (reset_before && reg_reset_done && reg_ack !== 1'b0) fail("reg_ack is not low during the register-port reset");
-        reset_before = 1'b1;
-        ack_before = 1'b0;
-        req_before = reg_req;
-        continue;
-      end
-      reset_before = 1'b0;
-      if (!reg_reset_done) continue;
-      if ($isunknown(reg_ack)) begin
-        fail("reg_ack is unknown");
-        continue;
-      end
-      if (reg_ack && !ack_before && !reg_req) fail("reg_ack rose while reg_req was low");
-      if (reg_ack && ack_before && reg_rdata !== rdata_before)
-        fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", rdata_before, reg_rdata));
-      if (!reg_ack && ack_before && req_before) fail("reg_ack fell while reg_req was still high");
-      ack_before = reg_ack;
+  function automatic void sample_reg();
+    if (!rst_reg_n) begin
+      if (reg_reset_before && reg_reset_done && reg_ack !== 1'b0) fail("reg_ack is not low during the register-port reset");
+      reg_reset_before = 1'b1;
+      ack_before = 1'b0;
       req_before = reg_req;
-      rdata_before = reg_rdata;
+      return;
     end
-  endtask
-
-  task automatic run_watchdog();
-    forever begin
-      @(core_sample);
-      if (core_cycle >= watchdog_cycles)
-        abort_run($sformatf("watchdog after %0d clk_core cycles: %0d words sent, %0d reports received, %0d report words still expected",
-                            core_cycle, words_sent, reports_received, expected_reports.size()));
+    reg_reset_before = 1'b0;
+    if (!reg_reset_done) return;
+    if ($isunknown(reg_ack)) begin
+      fail("reg_ack is unknown");
+      return;
     end
-  endtask
+    if (reg_ack && !ack_before && !reg_req) fail("reg_ack rose while reg_req was low");
+    if (reg_ack && ack_before && reg_rdata !== rdata_before)
+      fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", rdata_before, reg_rdata));
+    if (!reg_ack && ack_before && req_before) fail("reg_ack fell while reg_req was still high");
+    ack_before = reg_ack;
+    req_before = reg_req;
+    rdata_before = reg_rdata;
+  endfunction
 
   // Register transfers
   task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
@@ -537,7 +543,7 @@ module srp_tb;
     // acknowledge
     waited = 0;
     while (!acknowledged) begin
-      @(reg_sample);
+      wait_reg_sample();
       waited++;
       if (reg_port_resets != resets_at_start && !reg_hold_through_reset) return;
       if (reg_ack === 1'b1) begin
@@ -567,20 +573,18 @@ module srp_tb;
     end
 
     // release
-    @(posedge clk_reg);
-    #1.0;
+    wait_reg_drive_point();
     reg_req = 1'b0;
     waited = 0;
     forever begin
-      @(reg_sample);
+      wait_reg_sample();
       if (reg_port_resets != resets_at_start || reg_ack === 1'b0) break;
       if (++waited > REG_TIMEOUT) begin
         fail($sformatf("reg_ack stayed high for %0d clk_reg cycles after reg_req fell", REG_TIMEOUT));
         break;
       end
     end
-    @(posedge clk_reg);
-    #1.0;
+    wait_reg_drive_point();
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
@@ -693,68 +697,96 @@ module srp_tb;
   endtask
 
   // Spectrum source
-  task automatic send_words(int first, int count);
-    logic taken;
-    core_drive_point();
-    for (int index = first; index < first + count; index++) begin
-      if (source_abort) break;
-      if (source_gap_max > 0 && random_below(100) < source_gap_percent) begin
-        spec_valid = 1'b0;
-        wait_core_cycles(random_range(1, source_gap_max));
-        if (source_abort) break;
-      end
-      {spec_last, spec_mic, spec_bin, spec_data} = stream[index + 1][43:0];
-      if (source_corrupt_interval > 0 && random_below(source_corrupt_interval) == 0)
-        {spec_last, spec_mic, spec_bin, spec_data} = 44'({random_word(), random_word()});
-      spec_valid = 1'b1;
-      taken = 1'b0;
-      while (!taken && !source_abort) begin
-        @(core_sample);
-        taken = spec_ready === 1'b1 && rst_core_n === 1'b1;
-        core_drive_point();
-      end
-      if (taken) words_sent++;
-    end
+  localparam int SOURCE_IDLE = 0;
+  localparam int SOURCE_START = 1;
+  localparam int SOURCE_GAP = 2;
+  localparam int SOURCE_WORD = 3;
+
+  function automatic void stop_source();
     spec_valid = 1'b0;
     source_busy = 1'b0;
-  endtask
+    source_state = SOURCE_IDLE;
+    ->progress;
+  endfunction
+
+  function automatic void present_word();
+    {spec_last, spec_mic, spec_bin, spec_data} = stream[source_index + 1][43:0];
+    if (source_corrupt_interval > 0 && random_below(source_corrupt_interval) == 0)
+      {spec_last, spec_mic, spec_bin, spec_data} = 44'({random_word(), random_word()});
+    spec_valid = 1'b1;
+    source_state = SOURCE_WORD;
+  endfunction
+
+  function automatic void next_word();
+    if (source_index >= source_end || source_abort) begin
+      stop_source();
+    end else if (source_gap_max > 0 && random_below(100) < source_gap_percent) begin
+      spec_valid = 1'b0;
+      source_gap = random_range(1, source_gap_max);
+      source_state = SOURCE_GAP;
+    end else begin
+      present_word();
+    end
+  endfunction
+
+  // A word offered at one drive point is taken if the sample before the next edge saw
+  // spec_ready high outside the core reset. The first word goes out after the first
+  // rising edge that follows start_source.
+  function automatic void drive_source();
+    case (source_state)
+      SOURCE_START:
+        if (core_cycle > source_start_cycle) next_word();
+      SOURCE_GAP: begin
+        source_gap--;
+        if (source_gap == 0) begin
+          if (source_abort) stop_source();
+          else present_word();
+        end
+      end
+      SOURCE_WORD:
+        if (source_taken) begin
+          words_sent++;
+          source_index++;
+          next_word();
+        end else if (source_abort) begin
+          stop_source();
+        end
+      default: ;
+    endcase
+  endfunction
 
   task automatic start_source(int first, int count);
-    wait (!source_busy);
+    while (source_busy) @(progress);
     if (first + count > stream_length) abort_run($sformatf("stream has %0d words, %0d asked for", stream_length, first + count));
     source_abort = 1'b0;
+    source_index = first;
+    source_end = first + count;
+    source_start_cycle = core_cycle;
+    source_state = SOURCE_START;
     source_busy = 1'b1;
-    fork
-      send_words(first, count);
-    join_none
   endtask
 
   task automatic wait_source_idle();
-    wait (!source_busy);
+    while (source_busy) @(progress);
   endtask
 
   // Report sink
-  task automatic run_sink();
-    int stall;
-    stall = 0;
-    forever begin
-      core_drive_point();
-      if (sink_hold || (sink_stop_position >= 0 && report_fill >= sink_stop_position)) begin
-        rpt_ready = 1'b0;
-      end else if (stall > 0) begin
-        stall--;
-        rpt_ready = 1'b0;
-      end else if (sink_stall_percent > 0 && random_below(100) < sink_stall_percent) begin
-        stall = random_below(sink_stall_max);
-        rpt_ready = 1'b0;
-      end else begin
-        rpt_ready = 1'b1;
-      end
+  function automatic void drive_sink();
+    if (sink_hold || (sink_stop_position >= 0 && report_fill >= sink_stop_position)) begin
+      rpt_ready = 1'b0;
+    end else if (sink_stall > 0) begin
+      sink_stall--;
+      rpt_ready = 1'b0;
+    end else if (sink_stall_percent > 0 && random_below(100) < sink_stall_percent) begin
+      sink_stall = random_below(sink_stall_max);
+      rpt_ready = 1'b0;
+    end else begin
+      rpt_ready = 1'b1;
     end
-  endtask
+  endfunction
 
   task automatic wait_expected_reports();
-    while (expected_reports.size() != 0) @(core_sample);
+    while (expected_reports.size() != 0) @(progress);
   endtask
 
   // Status
@@ -987,7 +1019,7 @@ module srp_tb;
     if (reports_since_reset != 0) fail("frame 0 ended before its configuration writes were done");
 
     // frame 1: rest of C with APPLY
-    while (reports_since_reset < 1) @(core_sample);
+    while (reports_since_reset < 1) @(progress);
     do begin
       read_status(status);
     end while (status[0]);
@@ -1015,7 +1047,7 @@ module srp_tb;
     // half a good frame, cut by the reset
     cut = words_sent + 64'(FRAME_WORDS / 2) + 64'(random_below(100));
     start_source(0, FRAME_WORDS);
-    wait (words_sent >= cut);
+    while (words_sent < cut) wait_core_cycles(1);
     pulse_core_reset(RESET_MIN_NS);
     wait_source_idle();
     run_segment("malformed", 1);
@@ -1096,12 +1128,11 @@ module srp_tb;
     stop = random_range(1, 4);
     sink_stop_position = stop;
     start_source(0, FRAME_WORDS);
-    wait (report_fill == stop);
+    while (report_fill != stop) wait_core_cycles(1);
     wait_core_cycles(random_range(2, 60));
     if (rpt_valid !== 1'b1) fail("no report word offered while the sink holds rpt_ready low");
     pulse_core_reset(RESET_MIN_NS);
-    @(posedge clk_reg);
-    #1.0;
+    wait_reg_drive_point();
     reg_write(ADDRESS_TRACK, track);
     sink_stop_position = -1;
     reg_expect(ADDRESS_TRACK, track, "TRACK written in the first cycle after the core reset");
@@ -1125,10 +1156,11 @@ module srp_tb;
           #(offset);
           pulse_core_reset(RESET_MIN_NS);
           reset_over = 1'b1;
+          ->progress;
         end
       join_none
       reg_access(write, write ? ADDRESS_MIC0 + 8'd2 : ADDRESS_TRACK, data, value, acknowledged);
-      wait (reset_over);
+      while (!reset_over) @(progress);
       if (!acknowledged) fail($sformatf("%s cut by a core reset %.2f ns after reg_req was not acknowledged", write ? "write" : "read", offset));
       else if (!write && reg_ack_time < core_reset_time && value !== track)
         fail($sformatf("TRACK read acknowledged before a core reset returns %08h, expected %08h", value, track));
@@ -1213,6 +1245,7 @@ module srp_tb;
             #(offset);
             pulse_reg_reset(RESET_MIN_NS);
             reset_over = 1'b1;
+            ->progress;
           end
         join_none
         reg_access(write, write ? write_address : read_address, new_value, value, acknowledged);
@@ -1220,12 +1253,11 @@ module srp_tb;
           fail($sformatf("request held through a port reset (%.2f ns after reg_req) was not acknowledged", offset));
         if (!write && acknowledged && value !== read_value)
           fail($sformatf("read cut by a port reset %.2f ns after reg_req returns %08h, expected %08h", offset, value, read_value));
-        wait (reset_over);
+        while (!reset_over) @(progress);
 
         // first clk_reg cycle after the reset
         reg_hold_through_reset = 1'b0;
-        @(posedge clk_reg);
-        #1.0;
+        wait_reg_drive_point();
         if (write) begin
           reg_read(write_address, value);
           if (value === new_value) landed++;
@@ -1267,6 +1299,7 @@ module srp_tb;
       endcase
     end
     traffic_done = 1'b1;
+    ->progress;
   endtask
 
   task automatic check_reset_values();
@@ -1310,7 +1343,7 @@ module srp_tb;
     wait_core_cycles(busy_cycles);
     traffic_stop = 1'b1;
     pulse_both_resets(RESET_MIN_NS);
-    wait (traffic_done);
+    while (!traffic_done) @(progress);
     wait_source_idle();
     $display("%0t: both resets after %0d cycles of random traffic (%0d words sent, %0d reports)",
              $realtime, busy_cycles, words_sent, reports_received);
@@ -1435,6 +1468,12 @@ module srp_tb;
     stream_length = 0;
     source_busy = 1'b0;
     source_abort = 1'b0;
+    source_taken = 1'b0;
+    source_state = SOURCE_IDLE;
+    source_index = 0;
+    source_end = 0;
+    source_gap = 0;
+    source_start_cycle = 0;
     source_gap_percent = 0;
     source_gap_max = 0;
     source_corrupt_interval = 0;
@@ -1445,6 +1484,10 @@ module srp_tb;
     intake_hunting = 1'b0;
     frames_complete = 0;
     ready_checked = 0;
+    core_reset_before = 1'b0;
+    report_offered = 1'b0;
+    offered_word = '0;
+    core_released = 0;
     report_fill = 0;
     report_hunting = 1'b0;
     report_cut_allowed = 1'b0;
@@ -1454,6 +1497,7 @@ module srp_tb;
     sink_stop_position = -1;
     sink_stall_percent = 0;
     sink_stall_max = 0;
+    sink_stall = 0;
     reports_received = 0;
     reports_since_reset = 0;
     reports_cut = 0;
@@ -1462,6 +1506,10 @@ module srp_tb;
     reg_latency_min = 1 << 30;
     reg_latency_max = 0;
     reg_latency_checked = 0;
+    reg_reset_before = 1'b0;
+    ack_before = 1'b0;
+    req_before = 1'b0;
+    rdata_before = '0;
     coarse_words = 0;
     fine_words = 0;
     last_map_frame = -1;
@@ -1476,9 +1524,19 @@ module srp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "regs";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 13.333;
+
+    // clk_core phases in whole picoseconds, so the edges do not drift from the period
+    begin
+      longint period_ps;
+      period_ps = longint'(core_period * 1000.0);
+      core_period = real'(period_ps) / 1000.0;
+      core_high = real'(period_ps / 2) / 1000.0;
+      core_low = core_period - core_high;
+    end
     random_state = (seed * 32'h9E37_79B9) ^ 32'h2545_F491;
     if (random_state == 0) random_state = 32'h1;
     reg_phase = real'(random_below(20000)) / 1000.0;
+    reg_edge_time = reg_phase - REG_PERIOD;
     $display("test %s, seed %0d, clk_core %.3f ns, clk_reg 20 ns from %.3f ns", test_name, seed, core_period, reg_phase);
 
     clk_core = 1'b0;
@@ -1499,10 +1557,6 @@ module srp_tb;
     fork
       run_core_clock();
       run_reg_clock();
-      watch_core();
-      watch_reg();
-      run_sink();
-      run_watchdog();
     join_none
 
     // power-up reset of both domains

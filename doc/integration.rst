@@ -1,0 +1,49 @@
+Dedza-SRP integration notes
+===========================
+
+``srp`` is a hard block of about 2.94 mm by 1.85 mm with every pin on its south edge, next
+to the audio DSP. This note is for the chip team that places it. The ports, registers and
+reset behaviour are specified in the interface document.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 75 MHz and ``clk_reg`` at 50 MHz, with no phase relation. Both resets
+are asserted asynchronously and released inside the block through a two-stage synchronizer
+of their own clock, so they may come straight from the chip's reset controller. Each must be
+held low for at least 80 ns with both clocks running. The register port accepts no request
+until both domains are out of reset, and a request raised earlier simply waits.
+
+In scan shift both clock ports carry the 20 MHz tester clock, ``scan_en`` and ``test_mode``
+are high, and the eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chain 7 holds the
+clk_reg flops and chains 0 to 6 the clk_core flops. ``test_mode`` passes the reset pins
+straight to the flops, so the tester controls reset during scan.
+
+Bringing the block up
+---------------------
+
+After reset the host writes ``MIC_0`` to ``MIC_7``, ``TRACK`` and ``CONTROL`` (grid), and then
+``CONTROL`` again with ``APPLY`` set. The next frame that starts uses the new values. Until
+then the block works with all coordinates at zero, which scores every direction alike.
+
+The DSP may send frames at any time. ``spec_ready`` falls only when two complete frames wait,
+which with a report sink that keeps up never happens at one frame per 16 ms. Each frame gives
+one report of five words. A sink that loses track restarts at the next word with position 0.
+
+Timing at the boundary
+----------------------
+
+The block's budgets are counted from the mean arrival of its own clock at its registers,
+so the chip's clock tree should deliver ``clk_core`` and ``clk_reg`` to the pins with the
+latency that the block's timing views assume. Inputs are driven by a buf_2 equivalent. The
+spectrum and report interfaces allow 5.3 ns of input delay and 6.0 ns of output delay with
+20 fF of load, the register port 10 ns each way with 50 fF.
+
+Views
+-----
+
+``make`` builds the hand-off views from the project's own files: the netlist, SDC by mode,
+LEF, Liberty per corner, SPEF and GDS. The layout is not routed yet, so only the placed
+database, the synthesized netlist and the SDC exist at present (see the README for what is
+open). The SRAM macros have only a typical Liberty view, so every figure through them is an
+estimate.
