@@ -59,10 +59,10 @@ $(BUILD_DIR)/global.odb: $(BUILD_DIR)/scan.odb flow/global.tcl flow/stitch.tcl $
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/global.odb flow/place.tcl $(COMMON) constraints/srp_func.sdc
 	$(call run_stage,flow/place.tcl,place)
 
-# OpenROAD's offscreen GUI writes no image here, so KLayout draws the DEF.
+# OpenROAD's offscreen GUI writes no image here, so the picture is drawn from the database.
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/image.py
 	mkdir -p $(LOGS)
-	klayout -zz -r flow/image.py -rd build=$(BUILD_DIR) -rd def_file=$(BUILD_DIR)/placed.def -rd png_file=$@ 2>&1 | tee $(LOGS)/image.log
+	openroad -python flow/image.py $< $@ 1000 2>&1 | tee $(LOGS)/image.log
 
 # CI: through global placement, then the constraint, macro, supply and floorplan checks
 ci-flow: $(BUILD_DIR)/global.odb
