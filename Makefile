@@ -24,7 +24,7 @@ SHELL := /bin/bash
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 run_stage = mkdir -p $(LOGS) $(REPORTS) && $(3) $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
 
-.PHONY: kit synth floorplan pdn scan global place image ci-flow check-floorplan clean-flow
+.PHONY: kit synth floorplan pdn scan global place groute image ci-flow check-floorplan clean-flow
 .DELETE_ON_ERROR:
 
 kit: $(KIT_STAMP)
@@ -34,6 +34,7 @@ pdn: $(BUILD_DIR)/pdn.odb
 scan: $(BUILD_DIR)/scan.odb
 global: $(BUILD_DIR)/global.odb
 place: $(BUILD_DIR)/placed.odb
+groute: $(BUILD_DIR)/groute.odb
 image: $(BUILD_DIR)/placed.png
 
 $(KIT_STAMP): flow/kit_copies.sh
@@ -60,6 +61,9 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/global.odb flow/place.tcl $(COMMON) constr
 	$(call run_stage,flow/place.tcl,place)
 
 # OpenROAD's offscreen GUI writes no image here, so the picture is drawn from the database.
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/placed.odb flow/groute.tcl $(COMMON)
+	$(call run_stage,flow/groute.tcl,groute)
+
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/image.py
 	mkdir -p $(LOGS)
 	openroad -python flow/image.py $< $@ 1000 2>&1 | tee $(LOGS)/image.log

@@ -26,15 +26,18 @@ First review
      - Hold by the lane's own clock gate with a registered enable; reload by zeroing the
        registered Booth digits while the start phasor enters the constant row; accumulate
        multiplier on its own phasor copy (about 11.3 ns).
-     - Loop slack at ss for each round and the lockstep comparison with the first passing
-       RTL (loop records in runs/). Open.
+     - Loop slack at ss for each round and the lockstep comparison with the reference RTL
+       (loop records in runs/). Round 1: +2.13 ns after synthesis, lockstep match; routed
+       slack open.
    * - DR2
      - Four lanes with their own 48-wire phasor buses need about 227 wires in the lower half
        of the 80 um gap; five or six lanes overflow it, and the canyon is 72% full at six.
      - serious
      - One shared 24-bit phasor bus with lane and start/step tag; canyon height derived from
        ``LANES`` before the floorplan.
-     - Global-route congestion of the gap and canyon at the chosen ``LANES``. Open.
+     - Global-route congestion of the gap and canyon at the chosen ``LANES``: no overflow at
+       three lanes (run records, global route of placement run 3), with the lanes placed south
+       of the quad; open again once they sit in the canyon.
    * - DR3
      - In a stack of two banks the upper bank's ``dout0`` faces the lower bank across two
        halos, 150 to 320 um of wire against a 27.6 fF limit; read data routed to the canyon
@@ -77,7 +80,8 @@ First review
        twice.
      - serious
      - Lane-valid mask on the last batch; refinement from one flat counter.
-     - Own script that builds the RTL at ``LANES`` 3, 5 and 6 and runs the test grid. Open.
+     - ``scripts/lanes_check.sh`` builds the RTL at ``LANES`` 3, 5 and 6 and passes the
+       test-grid cases (``make lanes``, in CI).
    * - DR9
      - Coordinate writes take at least 1.6 us and straddle pair boundaries, so one frame mixes
        geometries.

@@ -52,13 +52,22 @@ foreach inst [$block getInsts] {
 
 # Synchronizer stages stay together. The first stage's output then feeds its own second
 # stage on both D and SCD, and no chain ends on a first stage.
+# Timing-driven placement may have buffered the net between the stages, so we look
+# through buffers.
 set follower [dict create]
 foreach inst $flops {
   if {![string match */first_stage* [$inst getName]]} continue
-  set net [[$inst findITerm Q] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] getName] in $scan_masters} {
-      dict set follower [$inst getName] [$iterm getInst]
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [[$load getMaster] getName] in $scan_masters} {
+        dict set follower [$inst getName] $load
+      } elseif {[string match sky130_fd_sc_hd__buf_* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm X] getNet]
+      }
     }
   }
   if {![dict exists $follower [$inst getName]]} {

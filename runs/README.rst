@@ -48,6 +48,26 @@ otherwise. Area is the standard-cell design area that OpenROAD reports after the
      - not run
      - 2,485,746 um2, 46%
      - place_run3.rst
+   * - placement 4
+     - 953b65b, ``LANES`` = 3
+     - global placement, correlator fenced (detailed placement failed, DPL-0036)
+     - -9.523
+     -
+     - +0.077
+     -
+     -
+     -
+     - place_run4.rst
+   * - global route 3
+     - placement 3
+     - global route
+     - (as placement 3)
+     -
+     -
+     - 0 on every layer
+     - not run
+     - 13.07% of the routing resource
+     - place_run3.rst
    * - loop round 1
      - 2efba50
      - synthesis of the lane

@@ -25,5 +25,19 @@ failed on run 1.
 
 The picture still shows the lanes south of the quad and the canyon almost empty, as in run 1.
 
-Not checked: global routing and congestion, the clock tree, shift-mode timing after
-placement.
+Global routing of this database (``flow/groute.tcl``, layer adjustments 0.45, 0.35, 0.1 and
+0.1 on met1 to met4) finished in 47 s with no overflow on any layer, so the quad's gap and
+canyon (DR2) carry their wires at three lanes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            568901        116882           20.55%             0 /  0 /  0
+    met2            564705         86955           15.40%             0 /  0 /  0
+    met3            601741         63148           10.49%             0 /  0 /  0
+    met4            380717          9537            2.51%             0 /  0 /  0
+    Total          2116064        276522           13.07%             0 /  0 /  0
+    groute: 0 congestion markers, 0 of them in the quad (gap and canyon)
+
+This is before the clock tree, and with the lanes south of the quad rather than in the
+canyon, so the canyon carries less than the plan expects.
+
+Not checked: the clock tree, detailed routing, shift-mode timing after placement.

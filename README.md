@@ -31,7 +31,7 @@ the whole sign-off run are the next work.
 | aspect | near 1.6:1 | 1.596:1 (die 2942.2 x 1852.3 um) | placement run 3 |
 | pins | south edge, frozen order | all on the south edge in order (floorplan check) | placement run 3 |
 | cells | planned 37,000, ceiling 74,000 | 59,734 synthesized at `LANES` = 3 | synthesis of placement run 3 |
-| signal layers | met1 to met4 | set in the flow; not routed yet | open |
+| signal layers | met1 to met4 | global route on met1 to met4, no overflow, 13.07% of the resource (DR2) | global route of placement run 3 |
 | static IR drop | 3% per rail, SRAM 5 mW each | not measured | open |
 | scan | full scan, 8 chains, 7 balanced within 10% | 4,952 flops; chains 0 to 6 of 695 to 696 flops, chain 7 of 81 | placement run 1 |
 | sign-off | SIGNOFF PASS in both modes | lock, design, bench, coverage, mutants pass; early run passes on the placed database | commit 953b65b onwards |
@@ -52,10 +52,8 @@ What is open (also in `signoff/pending`):
 * Clock tree, routing, extraction, GDS, the hand-off views and the whole sign-off run.
 * The bench's 10 runs take about 45 s of RTL simulation, over the 40 s that the sign-off
   command asks for.
-* Congestion of the quad's gap and canyon (DR2) is not measured, since global routing has
-  not run.
-* The placer puts the lanes south of the quad rather than in the canyon; a fence for the
-  correlator is being tried (placement run 4).
+* The placer puts the lanes south of the quad rather than in the canyon. A fence of the whole
+  correlator failed (placement run 4); a fence for each lane is the next step.
 * The SRAM macros have a typical Liberty view only, so every figure through them is an
   estimate.
 
