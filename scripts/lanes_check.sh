@@ -15,16 +15,16 @@ for lanes in $settings; do
         sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$model" > "$out/models/$(basename "$model")"
     done
     if ! verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-            --top-module srp_lanes_tb -GLANES="$lanes" -Mdir "$out/obj" \
+            --top-module srp_case_tb -GLANES="$lanes" -Mdir "$out/obj" \
             tests/models/sky130_fd_sc_hd__sdlclkp_1.v "$out"/models/*.v $files \
-            tests/lanes/srp_lanes_tb.sv > "$out/build.log" 2>&1; then
+            tests/harness/srp_case_tb.sv > "$out/build.log" 2>&1; then
         tail -20 "$out/build.log"
         echo "LANES $lanes FAIL build"
         status=1
         continue
     fi
     for case in talkers2 talkers4 fills; do
-        "$out/obj/Vsrp_lanes_tb" "+case=tests/cases/$case" > "$out/$case.log" 2>&1 || true
+        "$out/obj/Vsrp_case_tb" "+case=tests/cases/$case" > "$out/$case.log" 2>&1 || true
         if grep -q "^LANES PASS" "$out/$case.log"; then
             echo "LANES $lanes $case PASS $(grep '^LANES PASS' "$out/$case.log" | cut -d' ' -f3-)"
         else

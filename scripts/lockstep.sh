@@ -23,10 +23,10 @@ done
 
 current=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module srp_lockstep_tb -GLANES="${LANES:-3}" -Mdir "$out/obj" \
+    --top-module srp_case_tb -DLOCKSTEP -GLANES="${LANES:-3}" -Mdir "$out/obj" \
     tests/models/sky130_fd_sc_hd__sdlclkp_1.v "$out"/models/*.v \
-    $current "$out"/ref/*.sv tests/lockstep/srp_lockstep_tb.sv > "$out/build.log" 2>&1 \
+    $current "$out"/ref/*.sv tests/harness/srp_case_tb.sv > "$out/build.log" 2>&1 \
     || { tail -30 "$out/build.log"; echo "LOCKSTEP FAIL build"; exit 1; }
 
-"$out/obj/Vsrp_lockstep_tb" "+case=tests/cases/workload" | tee "$out/run.log"
+"$out/obj/Vsrp_case_tb" "+case=tests/cases/workload" | tee "$out/run.log"
 grep -q "^LOCKSTEP PASS" "$out/run.log"

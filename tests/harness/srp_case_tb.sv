@@ -1,7 +1,8 @@
-// Test-grid case runner for one LANES setting, reports checked against the model
+// Case runner for the project's own scripts: reports checked against the model, and with
+// LOCKSTEP defined, every output compared with a reference copy (modules prefixed ref_)
 `timescale 1ns/1ps
-module srp_lanes_tb #(
-    parameter int LANES = 4
+module srp_case_tb #(
+    parameter int LANES = 3
 );
 
     // clocks and resets
@@ -41,6 +42,12 @@ module srp_lanes_tb #(
     } outputs_t;
 
     outputs_t current;
+`ifdef LOCKSTEP
+    outputs_t reference;
+    localparam string LABEL = "LOCKSTEP";
+`else
+    localparam string LABEL = "LANES";
+`endif
 
     srp #(.LANES(LANES)) dut (
         .clk_core, .rst_core_n, .clk_reg, .rst_reg_n,
@@ -50,6 +57,15 @@ module srp_lanes_tb #(
         .test_mode, .scan_en, .scan_in, .scan_out(current.scan_out)
     );
 
+`ifdef LOCKSTEP
+    ref_srp #(.LANES(LANES)) ref_dut (
+        .clk_core, .rst_core_n, .clk_reg, .rst_reg_n,
+        .spec_valid, .spec_ready(reference.spec_ready), .spec_data, .spec_mic, .spec_bin, .spec_last,
+        .rpt_valid(reference.rpt_valid), .rpt_ready, .rpt_data(reference.rpt_data),
+        .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack(reference.reg_ack), .reg_rdata(reference.reg_rdata),
+        .test_mode, .scan_en, .scan_in, .scan_out(reference.scan_out)
+    );
+`endif
 
     // case data
     logic [39:0] config_writes [0:64];
@@ -61,18 +77,35 @@ module srp_lanes_tb #(
     longint unsigned mismatches = 0;
     int report_words = 0;
 
+`ifdef LOCKSTEP
+    task automatic compare(input string edge_name);
+        if (current !== reference) begin
+            mismatches++;
+            if (mismatches <= 10)
+                $display("%s MISMATCH at %0t (%s, core cycle %0d): current %h reference %h",
+                         LABEL, $time, edge_name, core_cycles, current, reference);
+        end
+    endtask
+`endif
 
     always @(posedge clk_core) begin
         core_cycles++;
+`ifdef LOCKSTEP
+        compare("clk_core");
+`endif
         if (current.rpt_valid && rpt_ready) begin
             if (current.rpt_data !== expected[1 + report_words]) begin
                 mismatches++;
-                $display("LANES MISMATCH report word %0d is %h, model gives %h",
-                         report_words, current.rpt_data, expected[1 + report_words]);
+                $display("%s MISMATCH report word %0d is %h, model gives %h",
+                         LABEL, report_words, current.rpt_data, expected[1 + report_words]);
             end
             report_words++;
         end
     end
+
+`ifdef LOCKSTEP
+    always @(posedge clk_reg) compare("clk_reg");
+`endif
 
     // register write, four-phase
     task automatic register_write(input logic [7:0] address, input logic [31:0] data);
@@ -91,7 +124,7 @@ module srp_lanes_tb #(
     int word_count;
 
     initial begin
-        if (!$value$plusargs("case=%s", folder)) folder = "tests/cases/talkers2";
+        if (!$value$plusargs("case=%s", folder)) folder = "tests/cases/workload";
         $readmemh({folder, "/config_A.hex"}, config_writes);
         $readmemh({folder, "/words_0.hex"}, words);
         $readmemh({folder, "/reports_0.hex"}, expected);
@@ -120,16 +153,16 @@ module srp_lanes_tb #(
         wait (report_words == int'(expected[0]));
         repeat (100) @(posedge clk_core);
         if (mismatches == 0)
-            $display("LANES PASS core_cycles %0d report_words %0d", core_cycles, report_words);
+            $display("%s PASS core_cycles %0d report_words %0d", LABEL, core_cycles, report_words);
         else
-            $display("LANES FAIL mismatches %0d over core_cycles %0d", mismatches, core_cycles);
+            $display("%s FAIL mismatches %0d over core_cycles %0d", LABEL, mismatches, core_cycles);
         $finish;
     end
 
     // watchdog
     initial begin
-        #10ms;
-        $display("LANES FAIL watchdog at %0t with %0d report words", $time, report_words);
+        #40ms;
+        $display("%s FAIL watchdog at %0t with %0d report words", LABEL, $time, report_words);
         $finish;
     end
 
