@@ -82,7 +82,8 @@ which installs what it needs and runs `make ci`: the model's self-test and a che
 committed cases are regenerated unchanged, `signoff run signoff/srp.toml --only
 lock,design,bench,coverage,mutants`, the lane-count check, the flow through global placement
 with its constraint, macro, supply and floorplan checks, and `signoff run --early` on the
-placed database. It takes about 40 minutes on 8 threads.
+placed database. A run in a fresh clone with an empty HOME (commit ee5cdbe) passed in
+27 minutes, most of it global placement and the mutants.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `image`,
 `lockstep REF=COMMIT`, `lanes`.
