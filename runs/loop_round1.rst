@@ -35,6 +35,13 @@ Verilator assertions enabled.
 Lockstep and bench
 ------------------
 
+The reference is commit c8d0b30, the first RTL that passes the bench with every unit
+complete. The first passing commit, ef742d0, gives the same report words, but its peak
+search inserted a candidate in one cycle, which was split into a compare cycle and an insert
+cycle for timing. Its report of frame 1 therefore comes at another cycle, and a lockstep
+run of c8d0b30 against ef742d0 shows 72 mismatched cycles, all in the timing of that report.
+
+
 ``scripts/lockstep.sh c8d0b30 round1`` compared every top-level output in every cycle of the
 sustained workload::
 
