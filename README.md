@@ -33,7 +33,7 @@ the whole sign-off run are the next work.
 | cells | planned 37,000, ceiling 74,000 | 59,734 synthesized at `LANES` = 3 | synthesis of placement run 3 |
 | signal layers | met1 to met4 | global route on met1 to met4, no overflow, 13.07% of the resource (DR2) | global route of placement run 3 |
 | static IR drop | 3% per rail, SRAM 5 mW each | not measured | open |
-| scan | full scan, 8 chains, 7 balanced within 10% | 4,952 flops; chains 0 to 6 of 695 to 696 flops, chain 7 of 81 | placement run 1 |
+| scan | full scan, 8 chains, 7 balanced within 10% | 4,855 flops; chains 0 to 6 of 682 clk_core flops, chain 7 of 81 clk_reg flops (stitched, not yet simulated) | placement run 3 |
 | sign-off | SIGNOFF PASS in both modes | lock, design, bench, coverage, mutants pass; early run passes on the placed database | commit 953b65b onwards |
 
 What is closed:
