@@ -1,94 +1,157 @@
 # Dedza-SRP build
 
-NUM_CORES ?= 6
+# Runs repeat exactly only at a fixed thread count.
+NUM_CORES ?= 8
 BUILD_DIR ?= $(CURDIR)/build/flow
 RTL_DIR ?= $(CURDIR)/rtl
 export BUILD_DIR NUM_CORES RTL_DIR
 
 ORFS_RESULTS := $(BUILD_DIR)/orfs/results/sky130hd/srp/base
 NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
-KIT_STAMP := $(BUILD_DIR)/kit/.done
-LOGS := $(BUILD_DIR)/logs
-REPORTS := $(BUILD_DIR)/reports
 
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
-SDC := constraints/srp_func.sdc constraints/srp_shift.sdc
-COMMON := flow/setup.tcl
+COMMON := flow/setup.tcl constraints/srp_func.sdc
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD_DIR)/orfs KIT_COPIES=$(BUILD_DIR)/kit NUM_CORES=$(NUM_CORES)
 
-# A stage log keeps the tool's own output, and pipefail keeps its exit code.
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
-run_stage = mkdir -p $(LOGS) $(REPORTS) && $(3) $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
 
-.PHONY: kit synth floorplan pdn scan global place groute image ci-flow check-floorplan clean-flow
-.DELETE_ON_ERROR:
+# A stage runs again only when the content of its inputs changed, never for their dates.
+# An upstream stage counts as an input through its stamp.
+stage = flow/run_stage.sh $(1) "$(2)"
+after = $(BUILD_DIR)/$(1).inputs
 
-kit: $(KIT_STAMP)
-synth: $(NETLIST)
-floorplan: $(BUILD_DIR)/floorplan.odb
-pdn: $(BUILD_DIR)/pdn.odb
-scan: $(BUILD_DIR)/scan.odb
-global: $(BUILD_DIR)/global.odb
-place: $(BUILD_DIR)/placed.odb
-groute: $(BUILD_DIR)/groute.odb
-image: $(BUILD_DIR)/placed.png
+STAGES := kit synth floorplan pdn scan global place cts groute droute final extract gds
+.PHONY: $(STAGES) report views image ci-flow check-floorplan clean-flow flow
 
-$(KIT_STAMP): flow/kit_copies.sh
-	flow/kit_copies.sh $(BUILD_DIR)/kit
-	touch $@
+kit:
+	$(call stage,kit,flow/kit_copies.sh) flow/kit_copies.sh $(BUILD_DIR)/kit
 
-$(NETLIST): $(RTL) flow/config.mk constraints/srp_func.sdc $(KIT_STAMP)
-	$(ORFS) clean_synth
-	$(ORFS) synth
+synth: kit
+	$(call stage,synth,$(RTL) flow/config.mk constraints/srp_func.sdc $(call after,kit)) \
+	  bash -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(NETLIST) $(BUILD_DIR)/1_synth.v'
 
-$(BUILD_DIR)/floorplan.odb: $(NETLIST) flow/floorplan.tcl $(COMMON) constraints/srp_func.sdc
-	$(call run_stage,flow/floorplan.tcl,floorplan)
+floorplan: synth
+	$(call stage,floorplan,$(call after,synth) flow/floorplan.tcl $(COMMON)) $(OPENROAD) flow/floorplan.tcl
 
-$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(COMMON)
-	$(call run_stage,flow/pdn.tcl,pdn)
+pdn: floorplan
+	$(call stage,pdn,$(call after,floorplan) flow/pdn.tcl $(COMMON)) $(OPENROAD) flow/pdn.tcl
 
-$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/pdn.odb flow/scan.tcl $(COMMON)
-	$(call run_stage,flow/scan.tcl,scan)
+scan: pdn
+	$(call stage,scan,$(call after,pdn) flow/scan.tcl $(COMMON)) $(OPENROAD) flow/scan.tcl
 
-$(BUILD_DIR)/global.odb: $(BUILD_DIR)/scan.odb flow/global.tcl flow/stitch.tcl $(COMMON) constraints/srp_func.sdc
-	$(call run_stage,flow/global.tcl,global)
+global: scan
+	$(call stage,global,$(call after,scan) flow/global.tcl flow/stitch.tcl $(COMMON)) $(OPENROAD) flow/global.tcl
 
-$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/global.odb flow/place.tcl $(COMMON) constraints/srp_func.sdc
-	$(call run_stage,flow/place.tcl,place)
+place: global
+	$(call stage,place,$(call after,global) flow/place.tcl $(COMMON)) $(OPENROAD) flow/place.tcl
+
+cts: place
+	$(call stage,cts,$(call after,place) flow/cts.tcl $(COMMON)) $(OPENROAD) flow/cts.tcl
+
+groute: cts
+	$(call stage,groute,$(call after,cts) flow/groute.tcl $(COMMON)) $(OPENROAD) flow/groute.tcl
+
+droute: groute
+	$(call stage,droute,$(call after,groute) flow/droute.tcl $(COMMON)) $(OPENROAD) flow/droute.tcl
+
+final: droute
+	$(call stage,final,$(call after,droute) flow/final.tcl $(COMMON)) $(OPENROAD) flow/final.tcl
+
+# parasitics at the three extraction corners, for the final timing and the hand-off views
+extract: final
+	for corner in min nom max; do \
+	  EXTRACT_CORNER=$$corner $(call stage,extract_$$corner,$(call after,final) flow/extract.tcl) \
+	    $(OPENROAD) flow/extract.tcl || exit 1; \
+	done
+
+gds: final
+	$(call stage,gds,$(call after,final) flow/gds.sh $(call after,kit)) flow/gds.sh $(BUILD_DIR)
+
+# final timing, one corner and mode a session
+report: extract
+	for mode in func shift; do for corner in slow fast; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD_DIR)/logs/report_$${mode}_$$corner.log || exit 1; \
+	done; done
+
+flow: gds report
+
+# hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
+views: gds extract
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$$corner.log || exit 1; \
+	done
+	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final_*.spef constraints/srp_func.sdc constraints/srp_shift.sdc $(BUILD_DIR)/views/
+	ls -l $(BUILD_DIR)/views
 
 # OpenROAD's offscreen GUI writes no image here, so the picture is drawn from the database.
-$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/placed.odb flow/groute.tcl $(COMMON)
-	$(call run_stage,flow/groute.tcl,groute)
-
-$(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/image.py
-	mkdir -p $(LOGS)
-	openroad -python flow/image.py $< $@ 1000 2>&1 | tee $(LOGS)/image.log
+image: place
+	openroad -python flow/image.py $(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.png 1000 2>&1 | tee $(BUILD_DIR)/logs/image.log
 
 # CI: through global placement, then the constraint, macro, supply and floorplan checks
-ci-flow: $(BUILD_DIR)/global.odb
-	$(call run_stage,flow/checks.tcl,checks_func,CHECK_DB=$(BUILD_DIR)/global.odb CHECK_MODE=func)
-	$(call run_stage,flow/checks.tcl,checks_shift,CHECK_DB=$(BUILD_DIR)/global.odb CHECK_MODE=shift)
-	$(call run_stage,scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(BUILD_DIR)/global.odb CHECK_STAGE=global)
+ci-flow: global
+	CHECK_DB=$(BUILD_DIR)/global.odb CHECK_MODE=func $(OPENROAD) flow/checks.tcl 2>&1 | tee $(BUILD_DIR)/logs/checks_func.log
+	CHECK_DB=$(BUILD_DIR)/global.odb CHECK_MODE=shift $(OPENROAD) flow/checks.tcl 2>&1 | tee $(BUILD_DIR)/logs/checks_shift.log
+	CHECK_DB=$(BUILD_DIR)/global.odb CHECK_STAGE=global $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log
 
 # DB may name another database or a DEF, STAGE global or placed
 check-floorplan:
-	$(call run_stage,scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(or $(DB),$(BUILD_DIR)/placed.odb) CHECK_STAGE=$(or $(STAGE),placed))
+	CHECK_DB=$(or $(DB),$(BUILD_DIR)/placed.odb) CHECK_STAGE=$(or $(STAGE),placed) $(OPENROAD) scripts/check_floorplan.tcl
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.png $(LOGS) $(REPORTS)
+	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.inputs $(BUILD_DIR)/*.png $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 
 # Checks of the RTL and the bench, the flow through global placement, and the early sign-off
 SIGNOFF_CORES ?= 8
-.PHONY: ci cases lanes lockstep
+.PHONY: ci cases lanes lockstep xcheck scan-shift check-clocks own-checks signoff
 
 cases:
 	python3 model/srp_model.py --selftest
 	python3 model/make_cases.py
 	git diff --exit-code -- tests/cases
+
+# four-state reset simulation in Icarus
+xcheck:
+	scripts/reset_xcheck.sh
+
+# shift through every chain of a gate-level netlist (NETLIST, default the final one)
+scan-shift:
+	scripts/scan_shift.sh $(or $(NETLIST),$(BUILD_DIR)/6_final.v) build/scan_shift
+
+# clock tree targets at both corners, with the extracted parasitics
+check-clocks:
+	CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_CORNER=slow CHECK_SPEF=$(BUILD_DIR)/6_final_max.spef \
+	  $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks_slow.log
+	CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_CORNER=fast CHECK_SPEF=$(BUILD_DIR)/6_final_min.spef \
+	  $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks_fast.log
+
+# The project's own checks on the final layout. Each runs, and any failure fails the target.
+own-checks:
+	status=0; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-floorplan DB=$(BUILD_DIR)/6_final.odb STAGE=final || status=1; \
+	exit $$status
+
+# Every stage from the checkout to GDS, the hand-off views, the sign-off command and the own
+# checks, with the wall time of each part in build/signoff_time.txt
+signoff:
+	mkdir -p build
+	start=$$(date +%s); status=0; \
+	$(MAKE) flow views || status=1; \
+	flow_done=$$(date +%s); \
+	signoff run signoff/srp.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff_done=$$(date +%s); \
+	$(MAKE) own-checks || status=1; \
+	end=$$(date +%s); \
+	printf 'flow %d s\nsignoff %d s\nown checks %d s\ntotal %d s\nstatus %d\n' \
+	  $$((flow_done - start)) $$((signoff_done - flow_done)) $$((end - signoff_done)) $$((end - start)) $$status \
+	  | tee build/signoff_time.txt; \
+	exit $$status
 
 lanes:
 	scripts/lanes_check.sh 3 5 6
@@ -97,7 +160,7 @@ lanes:
 lockstep:
 	scripts/lockstep.sh $(or $(REF),c8d0b30) $(or $(ROUND),current)
 
-ci: cases
+ci: cases xcheck
 	signoff run signoff/srp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 	$(MAKE) lanes
 	$(MAKE) ci-flow

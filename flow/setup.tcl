@@ -40,6 +40,17 @@ proc read_corners {} {
 
 # Probe cells carry met5 shapes, and the low-power cells need supplies of their own.
 # The slow enable and complementary flops are kept out as in synthesis.
+# One corner in a session, for final timing: with both loaded, a latency can mix them.
+proc read_one_corner {corner} {
+  global cell_lib_dir kit_copies sram_macros
+  set cell_lib [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]
+  define_corners $corner
+  read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$cell_lib.lib
+  foreach macro $sram_macros {
+    read_liberty -corner $corner $kit_copies/$macro.lib
+  }
+}
+
 proc exclude_cells {} {
   set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
   set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__edf* */sky130_fd_sc_hd__df?bp_* */sky130_fd_sc_hd__dfbb*}]

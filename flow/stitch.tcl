@@ -147,9 +147,22 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 
   # The RTL ties the scan outputs low. The port leaves its tie net for the chain's last flop.
+  # The tie's output buffer and net go too: left behind, the net keeps the port's name, and
+  # the written netlist then drives scan_out twice.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
+  while {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set driver [$tie_net getFirstOutput]
+    odb::dbNet_destroy $tie_net
+    set tie_net "NULL"
+    if {$driver ne "NULL" && [string match sky130_fd_sc_hd__buf_* [[[$driver getInst] getMaster] getName]]} {
+      set buffer [$driver getInst]
+      set tie_net [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+    }
+  }
   puts [format "stitch: chain %d, %d flops" $chain [llength [lindex $chains $chain]]]
 }
 

@@ -40,3 +40,76 @@ Model and cases
 constant was changed from 512 to 511, and its talker check when the talkers were turned by
 180 degrees. ``make cases`` also fails when a committed case differs from the regenerated
 one (``git diff --exit-code``).
+
+Four-state reset check
+----------------------
+
+``scripts/reset_xcheck.sh`` elaborates the RTL with Yosys into plain Verilog (Icarus 13 stops
+with an internal assertion on a bit-select of a packed struct member in ``srp_lane``) and
+simulates it in Icarus with the behavioural SRAM models of ``tests/models``. Both resets are
+held for the 80 ns minimum from power-up X, and every clock edge after release is checked
+for 600 core cycles and 18 register accesses. On the RTL::
+
+    601 clk_core cycles after reset, 2002 edge checks, 18 register accesses
+    RESET XCHECK PASS (2002 checks, 0 unknown, 0 mismatches)
+
+On a copy of the RTL in which ``rpt_valid`` lost its reset::
+
+    MISMATCH at 80.000 ns: rpt_valid not low at the end of the core reset
+    UNKNOWN at 84.104 ns: rpt_valid = x
+    RESET XCHECK FAIL (2002 checks, 1201 unknown, 2 mismatches)
+
+The same copy with ``spec_ready`` or ``reg_ack`` unreset failed too (5 and 6 unknown edges),
+as did a wrong ID value, a stuck ``reg_ack``, an initial value in the RTL, a missing source
+file and a missing Yosys. The check covers both resets together from power-up only, not
+either reset alone or a reset in traffic, and it samples outputs at clock edges.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.sh`` traces every chain from ``scan_out`` back to ``scan_in`` in the
+written netlist (``scripts/scan_chains.py``), then shifts three patterns of (longest chain +
+32) bits through all eight chains at once in Icarus, with the kit's cell models at zero delay
+and empty SRAM stubs, and checks each output bit for bit from the chain's length on.
+
+Its first run, on the netlist after the clock tree, failed on all eight chains::
+
+    chain 0: 682 flops, 682 shift cycles, 11 buffers, 0 inversions, TRACE FAIL: net scan_out[0] has 2 drivers: _2_/X, assign from \scan_out[0]11715
+    chain 0 length 682 FAIL, 1419 of 2142 bits wrong, 1419 unknown, first at cycle 683 (expected 1, got x)
+    SCAN SHIFT FAIL: netlist trace, 0 of 8 chains shift correctly
+
+Stitching moved each ``scan_out`` port from the RTL's tie onto its chain, but left the tie's
+output buffer and net, which kept the port's name, so the written netlist drove the port
+twice. Stitching now removes the tie's buffer and net. A copy of that netlist with the tie
+buffers cut passed::
+
+    chained flops: 4855 of 4855 scan flops
+    simulation PASS: 8 chains, 2824 shift cycles
+
+and a copy in which one flop's SCD of chain 3 was moved to a functional net failed::
+
+    TRACE FAIL: 301 scan flops are on no complete chain
+    chain 3 length 381 FAIL, 1224 of 2443 bits wrong, 372 unknown, first at cycle 381 (expected 0, got x)
+    SCAN SHIFT FAIL: netlist trace, 7 of 8 chains shift correctly
+
+A scan enable moved to ``spec_valid`` on one flop of chain 5 failed in simulation alone. The
+simulation has no delays, so it checks connections and order, not shift timing, which the
+``shift`` mode's timing covers. Two flops swapped within one chain would pass.
+
+Clock tree check
+----------------
+
+``scripts/check_clocks.tcl`` reads a database at one corner (with a SPEF of that corner, or
+placement parasitics) and reports the clock arrival at every register by clock and by gated
+branch, and each SRAM clock pin against the registers that feed and read it. On a copy of the
+tree database in which ``u_peak/u_fine_power/u_sram/clk0`` was moved to the clk_core root net::
+
+    FAIL clk_core insertion delay 4.562 ns, over 4.5 ns
+    FAIL u_peak/u_fine_power/u_sram/clk0 arrives -3.299 ns from the mean of its registers, over 0.4 ns
+    check_clocks: 7 failures
+
+Copies with a clock gate's output cut, the clk_reg port cut, an SRAM's read data cut, a flop
+clocked by both clocks, and a SPEF without one leaf net failed as well. Its first run on the
+tree also found a fault of the tree stage: a repair buffer on an SRAM address net had been
+taken for a clock leaf, and one SRAM's port-1 clock hung on it. Leaves are now recognized by
+register clock pins.

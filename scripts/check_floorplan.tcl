@@ -36,7 +36,8 @@ set cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {[[$inst getMaster] getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![string match *decap* [[$inst getMaster] getName]]} {
+    # filler, decap and antenna diodes come after the tree and are judged by the router and sign-off
     lappend cells $inst
   }
 }
@@ -64,7 +65,7 @@ set utilization [expr {100.0 * ($logic_area + $macro_area) / $core_area}]
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
 puts [format "utilization %.2f%% (logic %.0f um2, macros %.0f um2, core %.0f um2), aspect %.3f" \
   $utilization $logic_area $macro_area $core_area $aspect]
-set ceiling [expr {$stage eq "global" ? 46.5 : 52.0}]
+set ceiling [dict get {global 46.5 placed 52.0 final 56.0} $stage]
 if {$utilization < 44.0 || $utilization > $ceiling} {
   fail [format "utilization %.2f%% outside 44.0%% to %.1f%% at stage %s" $utilization $ceiling $stage]
 }

@@ -2,13 +2,18 @@ include = "signoff/srp.limits.toml"
 name = "srp-$variant"
 design = "design.json"
 
+# 64,000 cells and 240,000 fillers over 5.4 mm2: every tool gets four times its time-out
+patience = 4
+
 [vars]
 variant = "base"
+# the final database and GDS, without extension
+final = "build/flow/6_final"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 [[mode]]
 name = "func"
@@ -56,3 +61,38 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
+
+# The SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit can drive.
+# These pins are held to the constraints' 0.75 ns instead.
+[[timing.macro_pin]]
+name = ["*/u_sram/addr0*", "*/u_sram/addr1*", "*/u_sram/wmask0*"]
+reason = "the SRAM Liberty's 0.04 ns max_transition on address and mask is below any driver of the kit; the SDC's max_transition applies"
+
+# register-port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cross_req", "u_regs.cross_done", "u_regs.core_ready"]
+reason = "request, done and core-ready levels of the register port, each through a two-stage synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.cross_addr", "u_reg_port.cross_we", "u_reg_port.cross_wdata"]
+reason = "address, direction and data held in clk_reg registers while the request level is high; the core takes them only after its request synchronizer has passed the level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cross_rdata"]
+reason = "read data held in core registers while the done level is high; the port captures them only after its done synchronizer has passed the level"
+
+# resets, asserted asynchronously and released through a synchronizer of their own clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "core reset pin, released through the clk_core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+modes = ["func"]
+reason = "register-port reset pin, released through the clk_reg reset synchronizer"

@@ -1,0 +1,184 @@
+# srp clock tree and timing repair after it
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage placed
+set reports $build_dir/reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins
+# Left on the tree, the builder puts the eight SRAMs on a macro tree of their own, which
+# clocks them well before the registers that feed and read them (the tree builder counts
+# no insertion delay inside the macro). They come off clk_core here and are hung on the
+# register tree's leaves after it is built, next to those registers.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] eq "clk_core"} {
+      lappend sram_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off clk_core"
+
+# the tree
+# The root buffer sits at the clk_core and clk_reg pins. Leaves are clustered, levels are
+# balanced so that the three gated phasor branches get as many levels as the free ones,
+# and no non-default rule is applied (repair after the tree stopped on ODB-0445 with one).
+set_wire_rc -clock -layer met3
+clock_tree_synthesis \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 60 \
+  -balance_levels \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# leaves of the register tree
+# A leaf is a clock buffer that drives register clock pins. Its input net is the branch
+# one level up.
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc register_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![string match *dlclkp* [$master getName]]}]
+}
+
+# A net's root is the first net above it that no clock buffer drives: a clock port or the
+# output of a clock gate. Pins only ever move between leaves of one root.
+proc root_of {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc leaf_nets {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} { continue }
+    set out [$inst findITerm X]
+    set net [$out getNet]
+    if {$net eq "NULL"} { continue }
+    set registers 0
+    set buffers 0
+    foreach sink [$net getITerms] {
+      if {[register_clock_pin $sink]} { incr registers }
+      # dummy loads, which drive nothing, don't count
+      set sink_inst [$sink getInst]
+      if {[string match sky130_fd_sc_hd__clkbuf_* [[$sink_inst getMaster] getName]] && [$sink isInputSignal]
+          && [[$sink_inst findITerm X] getNet] ne "NULL"} { incr buffers }
+    }
+    if {$registers > 0 && $buffers == 0} {
+      lappend leaves [list $net [$inst findITerm A] [pin_xy $out] [root_of $net]]
+    }
+  }
+  return $leaves
+}
+proc nearest_leaf {leaves xy root} {
+  lassign $xy px py
+  set best {}
+  set best_distance 0
+  foreach leaf $leaves {
+    if {[lindex $leaf 3] ne $root} { continue }
+    lassign [lindex $leaf 2] lx ly
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+set leaves [leaf_nets]
+puts "cts: [llength $leaves] leaf nets"
+
+# registers on branch nets
+# The builder hangs a few registers on branch nets, where they are clocked a level early.
+# They move to the nearest leaf.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} { continue }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [lsearch -exact [lmap leaf $leaves {lindex $leaf 0}] $net] >= 0} { continue }
+  foreach sink [$net getITerms] {
+    if {![register_clock_pin $sink]} { continue }
+    lassign [nearest_leaf $leaves [pin_xy $sink] [root_of $net]] leaf distance
+    if {$leaf eq {}} { continue }
+    $sink disconnect
+    $sink connect [lindex $leaf 0]
+    incr moved
+  }
+}
+puts "cts: $moved registers moved from branch nets onto leaves"
+
+# SRAM clock pins
+# Each SRAM clock pin gets a leaf buffer of its own, beside the nearest register leaf and on
+# the same branch. It is then clocked at the registers' level. The buffer, not the branch,
+# drives the wire to the pin, which can be long, so the branch and its other leaves keep
+# their timing. insert_buffer crashes on this hierarchical netlist, so the buffer is made in odb.
+set clkbuf [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set sram_buffers 0
+foreach iterm $sram_pins {
+  set inst [$iterm getInst]
+  set xy [pin_xy $iterm]
+  lassign [nearest_leaf $leaves $xy clk_core] leaf distance
+  set branch [[lindex $leaf 1] getNet]
+  set name sram_clkbuf_[incr sram_buffers]
+  set buffer [odb::dbInst_create $block $clkbuf $name]
+  set pin_net [odb::dbNet_create $block ${name}_net]
+  $pin_net setSigType CLOCK
+  $iterm connect $pin_net
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm X] connect $pin_net
+  $buffer setLocation {*}[lindex $leaf 2]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on %s beside %s, %.0f um away" [$inst getName] [[$iterm getMTerm] getName] \
+    [$branch getName] [[lindex $leaf 0] getName] [expr {$distance / double($dbu)}]]
+}
+
+# legal places for the tree's buffers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# timing repair with the tree
+# The constraints are read again with the tree built: the clocks are then propagated and
+# the port budgets count from the registers' mean arrival at each corner.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 15
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+save_stage cts
+write_sdc $build_dir/cts.sdc
+
+# reports with the tree and placement parasitics
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/cts_setup_paths.txt
+report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
