@@ -517,6 +517,38 @@ ends on a synchronizer's first stage. Clock gates are the kit's ``sdlclkp`` behi
 when no bin is broadcast, with ``scan_en`` on the test enable. With ``test_mode`` high the reset synchronizers pass the
 reset pin straight through.
 
+Clock tree
+----------
+
+The tree of ``clk_core`` starts at a clkbuf_16 beside the ``clk_core`` pin and ends in
+clusters of at most 20 registers within 60 um, built from clkbuf_4, clkbuf_8 and
+clkbuf_16 with balanced levels. The three gated phasor branches get as many levels as the
+free ones. The eight SRAM clock pins are taken off the clock before the tree is built and
+each is then driven by a clkbuf_16 of its own, placed at the nearest leaf of the register
+tree and fed from that leaf's branch, so that an SRAM is clocked with the registers that
+feed and read it. Registers that the builder leaves on a branch net move to the nearest
+leaf of the same root. ``clk_reg`` has a tree of its own from its pin. Timing is repaired
+after the tree with the constraints read again and the clock propagated.
+
+Targets, at ss_100C_1v60 and ff_n40C_1v95 with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - register skew within each clock (3% of the 13.333 ns period)
+     - 0.4 ns
+   * - mean arrival of a gated phasor branch against the ungated registers
+     - 0.2 ns
+   * - SRAM ``clk0`` against the mean of the registers that feed and read it
+     - 0.4 ns
+   * - insertion delay at any register
+     - 4.5 ns
+
+The sign-off command measures skew at the port registers; the project's clock check
+measures the rest (see the runs records).
+
 Size
 ----
 

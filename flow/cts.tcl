@@ -147,6 +147,59 @@ foreach iterm $sram_pins {
     [$branch getName] [[lindex $leaf 0] getName] [expr {$distance / double($dbu)}]]
 }
 
+# skew trim
+# The builder balances its levels by buffer count, not by delay. The branches nearest the root
+# come out early: at the slow corner the earliest leaves clock their registers 0.28 ns before
+# the mean and the latest 0.14 ns after it. A leaf of the free register tree whose registers'
+# mean arrival is more than 0.1 ns before the mean of all its registers gets a clkbuf_2 in
+# front of it, in up to two rounds. Gated branches and the clk_reg tree are left as built.
+set ::clock_tree_built 1
+read_constraints
+set trim_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set trim_buffers 0
+proc register_arrivals {net} {
+  set times {}
+  foreach sink [$net getITerms] {
+    if {![register_clock_pin $sink]} { continue }
+    set time [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise]
+    if {[string is double -strict $time] && abs($time) < 1e3} { lappend times $time }
+  }
+  return $times
+}
+foreach round {1 2} {
+  estimate_parasitics -placement
+  set free_leaves {}
+  set all_times {}
+  foreach leaf $leaves {
+    if {[lindex $leaf 3] ne "clk_core"} { continue }
+    set times [register_arrivals [lindex $leaf 0]]
+    if {![llength $times]} { continue }
+    lappend free_leaves [list $leaf [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]]
+    lappend all_times {*}$times
+  }
+  set target [expr {[tcl::mathop::+ 0.0 {*}$all_times] / [llength $all_times] - 0.1}]
+  set trimmed 0
+  foreach entry $free_leaves {
+    lassign $entry leaf mean
+    if {$mean >= $target} { continue }
+    set leaf_input [lindex $leaf 1]
+    set leaf_inst [$leaf_input getInst]
+    set branch [$leaf_input getNet]
+    set name clk_trim_[incr trim_buffers]
+    set buffer [odb::dbInst_create $block $trim_master $name]
+    set trim_net [odb::dbNet_create $block ${name}_net]
+    $trim_net setSigType CLOCK
+    $leaf_input disconnect
+    $leaf_input connect $trim_net
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $trim_net
+    $buffer setLocation {*}[$leaf_inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr trimmed
+  }
+  puts [format "cts: trim round %d, target %.3f ns, %d of %d free leaves delayed" $round $target $trimmed [llength $free_leaves]]
+}
+
 # legal places for the tree's buffers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

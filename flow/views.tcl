@@ -13,7 +13,20 @@ read_db $build_dir/6_final.odb
 exclude_cells
 read_spef $build_dir/6_final_$extraction.spef
 set ::clock_tree_built 1
-read_constraints func 0
+
+# The views come from the func SDC without its set_driving_cell lines. write_timing_model
+# would count the clock port's driving cell into every arc, and the integrating design
+# drives the ports with its own cells.
+set sdc_in [open $project_dir/constraints/srp_func.sdc]
+set sdc_out [open $views/srp_func_undriven.sdc w]
+foreach line [split [read $sdc_in] "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $views/srp_func_undriven.sdc
 
 write_timing_model -library_name srp_$corner -cell_name srp $views/srp_$corner.lib
 if {$corner eq "slow"} {
