@@ -7,7 +7,7 @@ RTL_DIR ?= $(CURDIR)/rtl
 export BUILD_DIR NUM_CORES RTL_DIR
 
 ORFS_RESULTS := $(BUILD_DIR)/orfs/results/sky130hd/srp/base
-NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
+SYNTH_NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
 
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 COMMON := flow/setup.tcl constraints/srp_func.sdc
@@ -32,7 +32,7 @@ kit:
 
 synth: kit
 	$(call stage,synth,$(RTL) flow/config.mk constraints/srp_func.sdc $(call after,kit)) \
-	  bash -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(NETLIST) $(BUILD_DIR)/1_synth.v'
+	  bash -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(SYNTH_NETLIST) $(BUILD_DIR)/1_synth.v'
 
 floorplan: synth
 	$(call stage,floorplan,$(call after,synth) flow/floorplan.tcl $(COMMON)) $(OPENROAD) flow/floorplan.tcl
@@ -117,9 +117,9 @@ cases:
 xcheck:
 	scripts/reset_xcheck.sh
 
-# shift through every chain of a gate-level netlist (NETLIST, default the final one)
+# shift through every chain of a gate-level netlist (SCAN_NETLIST, default the final one)
 scan-shift:
-	scripts/scan_shift.sh $(or $(NETLIST),$(BUILD_DIR)/6_final.v) build/scan_shift
+	scripts/scan_shift.sh $(or $(SCAN_NETLIST),$(BUILD_DIR)/6_final.v) build/scan_shift
 
 # clock tree targets at both corners, with the extracted parasitics
 check-clocks:

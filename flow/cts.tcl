@@ -200,6 +200,59 @@ foreach round {1 2} {
   puts [format "cts: trim round %d, target %.3f ns, %d of %d free leaves delayed" $round $target $trimmed [llength $free_leaves]]
 }
 
+# clk_reg latency
+# In shift mode one tester clock drives both clock ports, so the register port's crossings
+# into the core become paths of one clock. The clk_reg tree (81 registers) clocks its
+# registers about 3 ns before the clk_core tree at the slow corner, and those paths then
+# missed hold in shift mode by up to 1.85 ns. A chain of clock buffers at the clk_reg pin
+# brings the mean arrival of its registers to within 0.1 ns of the clk_core registers' mean.
+# Functional timing doesn't change: the port budgets count from the mean arrival, and the
+# crossings are bounded without clock latency.
+proc clock_means {} {
+  set times {clk_core {} clk_reg {}}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || ![register_clock_pin $iterm]} { continue }
+    set pin [get_pins [$inst getName]/CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} { continue }
+    set clock [get_name [lindex $clocks 0]]
+    if {![dict exists $times $clock]} { continue }
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time] && abs($time) < 1e3} { dict lappend times $clock $time }
+  }
+  set means {}
+  dict for {clock values} $times {
+    dict set means $clock [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+set reg_port_net [$block findNet clk_reg]
+set reg_sinks [$reg_port_net getITerms]
+set reg_delay_buffers 0
+set anchor [[lindex $reg_sinks 0] getInst]
+while 1 {
+  estimate_parasitics -placement
+  set means [clock_means]
+  set gap [expr {[dict get $means clk_core] - [dict get $means clk_reg]}]
+  if {$gap < 0.1 || $reg_delay_buffers >= 40} { break }
+  set name clk_reg_delay_[incr reg_delay_buffers]
+  set buffer [odb::dbInst_create $block $trim_master $name]
+  set delay_net [odb::dbNet_create $block ${name}_net]
+  $delay_net setSigType CLOCK
+  set source_net [[lindex $reg_sinks 0] getNet]
+  foreach sink $reg_sinks {
+    $sink disconnect
+    $sink connect $delay_net
+  }
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm X] connect $delay_net
+  $buffer setLocation {*}[$anchor getLocation]
+  $buffer setPlacementStatus PLACED
+}
+puts [format "cts: %d clock buffers ahead of the clk_reg tree, mean arrivals %.3f (clk_core) and %.3f (clk_reg) ns" \
+  $reg_delay_buffers [dict get $means clk_core] [dict get $means clk_reg]]
+
 # legal places for the tree's buffers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

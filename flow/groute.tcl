@@ -21,7 +21,11 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design -slew_margin 20 -cap_margin 20
+# Half the slew and capacitance limits: the antenna diodes that come after this repair load
+# the nets further, and a routed wire runs longer than its global route. With 20% margins
+# an SRAM data input reached 1.10 ns of slew behind eleven diodes (limit 0.75 ns), and an
+# SRAM data output drove 41 fF (limit 27.6 fF) at the sign-off run of 175af22.
+repair_design -slew_margin 50 -cap_margin 50
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt

@@ -246,7 +246,8 @@ if {$order ne $frozen_order} {
 }
 
 # routing layers
-# A DEF keeps no routing layer setting, so only the flow's own setting is read then.
+# The flow's own setting only. A DEF keeps no routing layer setting, so only the flow's
+# script is read then.
 set met4 [[$tech findLayer met4] getRoutingLevel]
 if {$signal_layers ne "met1-met4"} {
   fail "the flow routes signals on $signal_layers"
@@ -254,18 +255,7 @@ if {$signal_layers ne "met1-met4"} {
 if {[file extension $design] ne ".def" && [$block getMaxRoutingLayer] != $met4} {
   fail "signal routing ends on layer [$block getMaxRoutingLayer], not met4"
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $met4} {
-      fail "net [$net getName] is routed on [$layer getName]"
-      break
-    }
-  }
-}
+# The routed wires' layers are judged by sign-off's routing check (top layer met4), not here.
 
 # scan chains
 set scan_masters [dict values $scan_twins]
