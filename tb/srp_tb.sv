@@ -977,12 +977,41 @@ module srp_tb;
     check_segment_end(case_name, 0, frames);
   endtask
 
-  // window: the window case, then the ties case after a core reset
+  // Every X is 0, so a pair's delay depends on u_y alone. rot gives azimuths 5 and 7 of the
+  // test grid the same sine (-11586), so in each row they share every pair's phasors and
+  // must have equal coarse powers, although different lanes score them. The Y spacing is
+  // wide enough for the step phasors to use most Booth digit patterns.
+  task automatic mirror_powers();
+    int frame;
+    logic [31:0] power_5;
+    logic [31:0] power_7;
+    for (int mic = 0; mic < 8; mic++) reg_write(ADDRESS_MIC0 + 8'(mic), {16'(1000 * mic - 3500), 16'h0});
+    reg_write(ADDRESS_CONTROL, 32'h3);
+    load_stream("window", 0);
+    sink_check = 1'b0;
+    frame = reports_since_reset;
+    start_source(0, FRAME_WORDS);
+    while (reports_since_reset <= frame) @(progress);
+    sink_check = 1'b1;
+    reg_expect(ADDRESS_LOADED_FRAME, 32'(frame), "LOADED_FRAME of the mirror frame");
+    for (int row = 0; row < 4; row++) begin
+      reg_write(ADDRESS_WINDOW_ADDR, 32'(8 * row + 5));
+      reg_read(ADDRESS_WINDOW_DATA, power_5);
+      reg_write(ADDRESS_WINDOW_ADDR, 32'(8 * row + 7));
+      reg_read(ADDRESS_WINDOW_DATA, power_7);
+      if (power_5 !== power_7)
+        fail($sformatf("mics on the Y axis: coarse power %0d is %08h but %0d is %08h, expected equal",
+                       8 * row + 5, power_5, 8 * row + 7, power_7));
+    end
+  endtask
+
+  // window: the window case, then the ties case after a core reset, then a mirror frame
   task automatic test_window();
-    watchdog_cycles = 800_000;
+    watchdog_cycles = 900_000;
     window_case("window", WINDOW_FRAMES, 1);
     pulse_core_reset(RESET_MIN_NS);
     window_case("ties", 4, 3);
+    mirror_powers();
     $display("%0d window reads checked during frames, %0d of the first frame of a case not checkable (earlier contents)", window_checked, window_skipped);
   endtask
 
@@ -1174,6 +1203,47 @@ module srp_tb;
         fail($sformatf("TRACK read cut by a core reset returns %08h, expected %08h or 0", value, track));
       end
       wait_source_idle();
+    end
+
+    // requests taken just before a core reset
+    // A request whose core reset starts less than two clk_core cycles after the clk_reg edge
+    // that takes it cannot have passed the core's request synchronizer, so it is performed
+    // after the reset. The write must land, and the read must return and leave the reset
+    // value. The reads drive reg_wdata too, so that a read performed as a write shows.
+    for (int step = 0; step < 48; step++) begin
+      logic write;
+      logic [31:0] data;
+      real accept_edge;
+      real offset;
+      write = step[0] == 1'b0;
+      data = random_word() | 32'h1;
+      offset = REG_PERIOD - 12.0 + 1.5 * real'(step / 2);
+      if (!write) reg_write(ADDRESS_TRACK, track);
+      reset_over = 1'b0;
+      reg_drive_point();
+      accept_edge = $realtime + REG_PERIOD - 1.0;
+      fork
+        begin
+          #(offset);
+          pulse_core_reset(RESET_MIN_NS);
+          reset_over = 1'b1;
+          ->progress;
+        end
+      join_none
+      reg_access(write, write ? ADDRESS_MIC0 + 8'd2 : ADDRESS_TRACK, data, value, acknowledged);
+      while (!reset_over) @(progress);
+      offset = core_reset_time - accept_edge;
+      if (!acknowledged) begin
+        fail($sformatf("%s with a core reset %.2f ns after its first clk_reg edge was not acknowledged", write ? "write" : "read", offset));
+      end else if (offset < 2.0 * core_period) begin
+        if (write) begin
+          reg_expect(ADDRESS_MIC0 + 8'd2, data, $sformatf("MIC_2 after a write with a core reset %.2f ns after its first clk_reg edge", offset));
+        end else begin
+          if (value !== 32'h0)
+            fail($sformatf("TRACK read with a core reset %.2f ns after its first clk_reg edge returns %08h, expected the reset value 0", offset, value));
+          reg_expect(ADDRESS_TRACK, 32'h0, $sformatf("TRACK after a read with a core reset %.2f ns after its first clk_reg edge", offset));
+        end
+      end
     end
 
     // in each cycle after the last word of a frame
