@@ -56,7 +56,7 @@ groute: cts
 	$(call stage,groute,$(call after,cts) flow/groute.tcl $(COMMON)) $(OPENROAD) flow/groute.tcl
 
 droute: groute
-	$(call stage,droute,$(call after,groute) flow/droute.tcl $(COMMON)) $(OPENROAD) flow/droute.tcl
+	$(call stage,droute,$(call after,groute) flow/droute.tcl flow/route_procs.tcl flow/clock_skew.tcl $(COMMON)) $(OPENROAD) flow/droute.tcl
 
 final: droute
 	$(call stage,final,$(call after,droute) flow/final.tcl $(COMMON)) $(OPENROAD) flow/final.tcl

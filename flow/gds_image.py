@@ -1,4 +1,4 @@
-# Picture of the routed srp GDS: signal metals met1 to met4, the met5 straps, and macro outlines
+# Picture of the routed srp GDS: signal metals met2 to met4 and the met5 straps
 # usage: python3 flow/gds_image.py GDS PNG [WIDTH]
 # Needs the klayout Python module; it draws in batch mode, without a display.
 import sys
@@ -10,11 +10,11 @@ gds_file, png_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1000
 
 # sky130 drawing layers (GDS layer, datatype) with the colour of each
+# met1 is left out: its supply rails cover every row and hide the wires above.
 layers = [
-    ("met1", 68, 20, 0x4060ff),
     ("met2", 69, 20, 0xe04040),
     ("met3", 70, 20, 0x30b030),
-    ("met4", 71, 20, 0xc0a000),
+    ("met4", 71, 20, 0x4060ff),
     ("met5", 72, 20, 0x909090),
 ]
 
@@ -40,7 +40,7 @@ for name, layer, datatype, colour in layers:
         props.dither_pattern = 5
     view.insert_layer(view.end_layers(), props)
 
-# macros and everything inside the top cell are drawn; cell frames are left out
+# every level of the hierarchy, without cell frames
 view.max_hier()
 view.set_config("cell-box-visible", "false")
 view.zoom_fit()
