@@ -25,7 +25,7 @@ stage = flow/run_stage.sh $(1) "$(2)"
 after = $(BUILD_DIR)/$(1).inputs
 
 STAGES := kit synth floorplan pdn scan global place cts groute droute final extract gds
-.PHONY: $(STAGES) report views image ci-flow check-floorplan clean-flow flow
+.PHONY: $(STAGES) report views image layout-image ci-flow check-floorplan clean-flow flow
 
 kit:
 	$(call stage,kit,flow/kit_copies.sh) flow/kit_copies.sh $(BUILD_DIR)/kit
@@ -87,9 +87,13 @@ views: gds extract
 	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final_*.spef constraints/srp_func.sdc constraints/srp_shift.sdc $(BUILD_DIR)/views/
 	ls -l $(BUILD_DIR)/views
 
-# OpenROAD's offscreen GUI writes no image here, so the picture is drawn from the database.
+# OpenROAD's offscreen GUI writes no image here, so the placed picture is drawn from the
+# database, and the routed one from the GDS by klayout's Python module.
 image: place
 	openroad -python flow/image.py $(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.png 1000 2>&1 | tee $(BUILD_DIR)/logs/image.log
+
+layout-image: gds
+	$${PYTHON_EXE:-python3} flow/gds_image.py $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/layout.png 1000
 
 # CI: through global placement, then the constraint, macro, supply and floorplan checks
 ci-flow: global
@@ -123,10 +127,12 @@ scan-shift:
 
 # clock tree targets at both corners, with the extracted parasitics
 check-clocks:
+	status=0; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_CORNER=slow CHECK_SPEF=$(BUILD_DIR)/6_final_max.spef \
-	  $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks_slow.log
+	  $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks_slow.log || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_CORNER=fast CHECK_SPEF=$(BUILD_DIR)/6_final_min.spef \
-	  $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks_fast.log
+	  $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks_fast.log || status=1; \
+	exit $$status
 
 # The project's own checks on the final layout. Each runs, and any failure fails the target.
 own-checks:

@@ -120,17 +120,17 @@ proc skew_plan {} {
 }
 
 # The new buffers go in front of their leaves, and only they are legalized.
+set skew_buffers 0
 proc insert_skew_buffers {plan} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
   set new_buffers {}
-  set index 0
   foreach entry $plan {
     lassign $entry leaf count
     set input [$leaf findITerm A]
     for {set n 0} {$n < $count} {incr n} {
       set branch [$input getNet]
-      set name clk_skew_[incr index]
+      set name clk_skew_[incr ::skew_buffers]
       set buffer [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK

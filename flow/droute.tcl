@@ -18,7 +18,8 @@ route_design
 # The clock buffers and diodes go in with the fill out, and the block is then routed anew
 # on the same guides, with new guides for the changed clock nets. Rerouting only the changed
 # nets stopped on pins that had lost their access points (DRT-1231) and left shorts that the
-# router could not clear.
+# router could not clear. Each new route breaks the antenna rule on other nets, so diodes go
+# on every net within 30% of the limit.
 extract_both first
 report_leaves
 set plan [skew_plan]
@@ -29,7 +30,7 @@ proc reroute {plan antennas} {
   remove_fill
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   if {$antennas} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   }
   global_route -start_incremental
   if {[llength $plan]} {
@@ -47,11 +48,14 @@ if {[llength $plan] || $antenna_nets} {
   reroute $plan $antenna_nets
 }
 
-# one more antenna round where the second route broke the rule again
+# one more round where the second route left leaves early or broke the antenna rule again
+extract_both second
+report_leaves
+set plan [skew_plan]
 set antenna_nets [check_antennas]
-if {$antenna_nets} {
-  puts "droute: second route, $antenna_nets nets over the antenna ratio"
-  reroute {} $antenna_nets
+puts "droute: second route, $antenna_nets nets over the antenna ratio"
+if {[llength $plan] || $antenna_nets} {
+  reroute $plan $antenna_nets
 }
 check_antennas -report_file $reports/route_antennas.rpt
 extract_both last
