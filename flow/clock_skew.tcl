@@ -119,12 +119,85 @@ proc skew_plan {} {
   return $plan
 }
 
+# clk_reg chain
+# The chain ahead of the clk_reg tree was sized on estimated wires, and the routed clk_core
+# tree comes out about 0.5 ns faster than estimated while the short chain does not. Route
+# run 2 then clocked the clk_reg registers 1.2 ns after the clk_core registers at the slow
+# corner, and shift mode missed hold the other way. The chain loses or gains clkbuf_2
+# stages (0.19 ns each with their wires and the late derate) to bring the two means within
+# half a stage.
+proc reg_chain_change {} {
+  set leaf_list [leaves]
+  set core [ungated_mean $leaf_list]
+  set sum 0.0
+  set count 0
+  foreach leaf $leaf_list {
+    lassign $leaf inst root mean sinks
+    if {$root ne "clk_reg"} { continue }
+    set sum [expr {$sum + $mean * [llength $sinks]}]
+    incr count [llength $sinks]
+  }
+  set gap [expr {$core - $sum / $count}]
+  set change [expr {int(round($gap / 0.19))}]
+  puts [format "skew: clk_reg registers %.3f ns after the clk_core registers, chain change %d" [expr {-$gap}] $change]
+  return $change
+}
+proc change_reg_chain {change} {
+  set block [ord::get_db_block]
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_reg_delay_(\d+)$} [$inst getName] -> index]} { lappend chain [list $index $inst] }
+  }
+  set chain [lmap entry [lsort -integer -index 0 $chain] {lindex $entry 1}]
+  set added {}
+  while {$change < 0 && [llength $chain]} {
+    set last [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
+    set input_net [[$last findITerm A] getNet]
+    set output_net [[$last findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] eq $last} { continue }
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output_net
+    incr change
+  }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+  while {$change > 0 && [llength $chain]} {
+    set last [lindex $chain end]
+    set source [[$last findITerm X] getNet]
+    set name clk_reg_delay_[expr {[regexp -inline {\d+$} [$last getName]] + 1}]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm [$source getITerms] {
+      if {[$iterm getInst] eq $last} { continue }
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+    lappend added $buffer
+    incr change -1
+  }
+  puts "skew: clk_reg chain of [llength $chain] buffers"
+  return $added
+}
+
 # The new buffers go in front of their leaves, and only they are legalized.
 set skew_buffers 0
-proc insert_skew_buffers {plan} {
+proc insert_skew_buffers {plan {chain_buffers {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
   set new_buffers {}
+  foreach buffer $chain_buffers {
+    dict set new_buffers [$buffer getName] 1
+  }
   foreach entry $plan {
     lassign $entry leaf count
     set input [$leaf findITerm A]

@@ -23,9 +23,10 @@ route_design
 extract_both first
 report_leaves
 set plan [skew_plan]
+set chain [reg_chain_change]
 set antenna_nets [check_antennas]
 puts "droute: first route, $antenna_nets nets over the antenna ratio"
-proc reroute {plan antennas} {
+proc reroute {plan chain antennas} {
   set block [ord::get_db_block]
   remove_fill
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -33,8 +34,9 @@ proc reroute {plan antennas} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   }
   global_route -start_incremental
-  if {[llength $plan]} {
-    insert_skew_buffers $plan
+  set chain_buffers [change_reg_chain $chain]
+  if {[llength $plan] || [llength $chain_buffers]} {
+    insert_skew_buffers $plan $chain_buffers
   }
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
@@ -44,20 +46,22 @@ proc reroute {plan antennas} {
   place_fill
   route_design
 }
-if {[llength $plan] || $antenna_nets} {
-  reroute $plan $antenna_nets
+if {[llength $plan] || $chain || $antenna_nets} {
+  reroute $plan $chain $antenna_nets
 }
 
 # one more round where the second route left leaves early or broke the antenna rule again
 extract_both second
 report_leaves
 set plan [skew_plan]
+set chain [reg_chain_change]
 set antenna_nets [check_antennas]
 puts "droute: second route, $antenna_nets nets over the antenna ratio"
-if {[llength $plan] || $antenna_nets} {
-  reroute $plan $antenna_nets
+if {[llength $plan] || $chain || $antenna_nets} {
+  reroute $plan $chain $antenna_nets
 }
 check_antennas -report_file $reports/route_antennas.rpt
 extract_both last
 report_leaves
+reg_chain_change
 save_stage route
