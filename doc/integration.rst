@@ -42,8 +42,15 @@ spectrum and report interfaces allow 5.3 ns of input delay and 6.0 ns of output 
 Views
 -----
 
-``make`` builds the hand-off views from the project's own files: the netlist, SDC by mode,
-LEF, Liberty per corner, SPEF and GDS. The layout is not routed yet, so only the placed
-database, the synthesized netlist and the SDC exist at present (see the README for what is
-open). The SRAM macros have only a typical Liberty view, so every figure through them is an
-estimate.
+``make views`` builds the hand-off views from the project's own files into
+``build/flow/views``: the routed GDS, an abstract LEF, a Liberty timing model at
+ss_100C_1v60 and at ff_n40C_1v95 (each written in a session with only that corner loaded),
+the netlist, SPEF at the min, nom and max extraction corners, and the SDC of both modes. The
+Liberty models come from the functional SDC without its ``set_driving_cell`` lines, so that
+the clock port's driver is not counted into every arc. The SRAM macros have only a typical
+Liberty view, so every figure through them is an estimate.
+
+Both clock trees are long: at the slow corner the registers are clocked about 3.3 ns after
+the ``clk_core`` pin, and a chain of clock buffers holds ``clk_reg`` to the same latency so
+that one tester clock can drive both pins in scan shift. The timing views carry these
+latencies.

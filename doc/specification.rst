@@ -600,7 +600,17 @@ Floorplan
 The core is sized for 45% starting utilization, counted as synthesized standard cells with
 their scan flops plus the macros, over the core area, at an aspect of 1.6:1 with the long
 side south. With 386,746 um2 of cells and 2,019,951 um2 of macros, the core is 2921.9 um by
-1830.6 um and the die 2942.2 um by 1852.3 um.
+1830.6 um and the die 2942.16 um by 1852.32 um (5,449,823 um2). The floorplan check measures
+45.00% on the database after scan insertion, before placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at its content of commit 953b65b (``LANES`` = 3, phasor loop round 1),
+unchanged since then, and the freeze is declared with the first whole sign-off run of the
+routed layout. The die outline above, 2942.16 um by 1852.32 um, is the one that the 45% rule
+gives at 1.6:1 for this RTL, so a die-area goal of 5,449,823 um2 can join the limits. Later
+changes to the function come as the ECO on the frozen layout.
 
 The pair banks form a quad at the north centre. Banks 0 and 1 (R0) face a canyon with their
 data edges, and banks 2 and 3 (MX) face it from below. The canyon height is

@@ -61,7 +61,11 @@ if {[llength $plan] || $chain || $antenna_nets} {
   reroute $plan $chain $antenna_nets
 }
 check_antennas -report_file $reports/route_antennas.rpt
+
+# Extraction drops the router's patches from the database, so the route is saved before the
+# last report of the leaves. Route run 3 saved it after, and sign-off found 501 min-area
+# violations on met3.
+save_stage route
 extract_both last
 report_leaves
 reg_chain_change
-save_stage route

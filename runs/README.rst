@@ -4,6 +4,9 @@ Runs
 One row per run that decided something. Slack is at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold), with placement parasitics and ideal clocks unless the stage says
 otherwise. Area is the standard-cell design area that OpenROAD reports after the stage.
+For a routed run, slack is the sign-off command's, with extracted parasitics, and DRC is
+its klayout deck run. ``signoff.csv`` holds the main figures of route run 3's sign-off run,
+written by ``signoff run signoff/srp.toml --record``; later runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +81,33 @@ otherwise. Area is the standard-cell design area that OpenROAD reports after the
      -
      - 7,691 cells a lane
      - loop_round1.rst
+   * - route 1
+     - 953b65b, flow of 175af22
+     - GDS and the whole sign-off run, both modes
+     - +1.967 (func)
+     - 0
+     - -1.852 (shift, ss); func met
+     - 0 on every layer
+     - pass; 38 antenna nets, 15 slew pins
+     - 440,350 um2 of cells, 5.45 mm2 die
+     - route_run1.rst
+   * - route 2
+     - 953b65b, flow of f454587
+     - GDS and final reports; sign-off run stopped at its start
+     - +2.066 (func)
+     - 0
+     - -0.510 (shift, ss); func +0.033
+     - 0 on every layer
+     - not run; 14 antenna nets
+     - 5.45 mm2 die
+     - route_run2.rst
+   * - route 3
+     - 953b65b, flow of 62b6ca7
+     - GDS and the whole sign-off run, both modes
+     - +2.045 (both modes)
+     - 0
+     - +0.034 (both modes)
+     - 0 on every layer
+     - 501 m3.6 min-area; 16 antenna nets, 1 slew pin
+     - 476,139 um2 of cells, 5.45 mm2 die
+     - route_run3.rst
