@@ -129,8 +129,10 @@ the term tree out gave the figures above.
 Not checked
 -----------
 
-- Timing after placement, clock tree and routing, and the latency that the lane clock gate
-  adds to the phasor register's clock.
+- Timing after placement, clock tree and routing was not part of this round. Route run 3
+  measured it later with extracted parasitics at ss_100C_1v60, with the lane clock gate's
+  latency in the phasor register's clock: loop slack 4.005, 3.764 and 3.598 ns in lanes 0,
+  1 and 2, and accumulate slack 4.823, 5.240 and 3.914 ns.
 - Hold, the ff corner and shift mode.
 - Gate-level simulation and formal equivalence of the new lane.
 - The lane cell count is about three times the 2,750 planned for a lane. The full adders are

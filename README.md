@@ -29,7 +29,7 @@ target at the slow corner.
 | core clock at ss_100C_1v60, setup | 13.333 ns, 0.4 ns uncertainty, 5% OCV | WNS +2.045 ns, TNS 0, both modes met at every corner (`slack`) | route run 3, sign-off run |
 | hold at ff_n40C_1v95 | 50 ps uncertainty | +0.034 ns (`slack`, worst of both modes) | route run 3, sign-off run |
 | scan shift | 50 ns, one tester clock on both clock pins | setup and hold met at every corner (flow report: hold +0.271 ns ss, +0.034 ns ff); port skew within 1.5 ns | route run 3, sign-off run |
-| register-port clock | 20 ns, asynchronous | met; crossings bounded by 13.333 ns and their schemes proved (crossings check) | route run 3, sign-off run |
+| register-port clock | 20 ns, asynchronous | met; crossings bounded by 13.333 ns, each with its listed scheme found in the netlist (crossings check) | route run 3, sign-off run |
 | throughput | at most 1,200,000 cycles a frame | 926,940 cycles (`bench_frame_cycles`) | sign-off bench, RTL of commit 953b65b |
 | starting utilization | 45% | 45.00% (386,746 um2 cells with scan flops, 2,019,951 um2 macros, core 2921.9 x 1830.6 um); 46.59% at the end | floorplan check on route run 2's scan database and route run 3's final one |
 | die outline | 45% rule at 1.6:1 | 2942.16 x 1852.32 um, 5,449,823 um2, aspect 1.596 | route run 3 |
