@@ -527,8 +527,16 @@ free ones. The eight SRAM clock pins are taken off the clock before the tree is 
 each is then driven by a clkbuf_16 of its own, placed at the nearest leaf of the register
 tree and fed from that leaf's branch, so that an SRAM is clocked with the registers that
 feed and read it. Registers that the builder leaves on a branch net move to the nearest
-leaf of the same root. ``clk_reg`` has a tree of its own from its pin. Timing is repaired
-after the tree with the constraints read again and the clock propagated.
+leaf of the same root. ``clk_reg`` has a tree of its own from its pin, behind a chain of
+clkbuf_2 stages that brings its registers' mean arrival to that of the clk_core registers,
+because in shift mode one tester clock drives both pins. Timing is repaired after the tree
+with the constraints read again and the clock propagated.
+
+The tree is balanced on estimated wires, which differ from the routed ones by about 0.08 ns
+at a leaf. The detailed-route stage therefore extracts its first route, puts a clkbuf_2 ahead
+of each clk_core leaf or SRAM clock buffer that clocks its sinks more than 0.12 ns before the
+mean, where hold at the fast corner allows it, sizes the clk_reg chain again, and routes
+once more.
 
 Targets, at ss_100C_1v60 and ff_n40C_1v95 with extracted parasitics:
 
