@@ -85,9 +85,6 @@ What is open (also in `signoff/pending`):
   estimate.
 * The bench's 10 runs took 44 s of RTL simulation in route run 3's sign-off run, with the
   own checks running beside it (26.8 s on a quieter machine); the command asks for 40 s.
-* `make ci` was last run whole in a fresh clone at commit ee5cdbe. Its parts ran since in the
-  sign-off runs of route runs 1 and 3, but the whole test command has not been run on the
-  present commit.
 * `make signoff` was run whole from a clean checkout at commit 175af22 (route run 1:
   61 minutes on 8 threads, 37 of them for the flow). The later runs reused earlier stages of
   their build folders, and route run 3's detailed routing, now three routes, took 67 minutes.
@@ -118,7 +115,7 @@ committed cases are regenerated unchanged, the four-state reset check, `signoff 
 signoff/srp.toml --only lock,design,bench,coverage,mutants`, the lane-count check, the flow
 through global placement with its constraint, macro, supply and floorplan checks, and
 `signoff run --early` on the placed database. A run in a fresh clone with an empty HOME
-(commit ee5cdbe) passed in 27 minutes, most of it global placement and the mutants.
+(commit aa4e51f) passed in 29 minutes, most of it global placement and the mutants.
 
 `make signoff` rebuilds every stage from the checkout to GDS, writes the hand-off views,
 runs `signoff run signoff/srp.toml` and then the own checks, and records the wall time of
