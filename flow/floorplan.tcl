@@ -17,10 +17,11 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # outline
-# The starting utilization counts the synthesized cells with their scan twins, which the
-# scan stage puts in later, and the macros, over the core area.
-set target_utilization 0.45
-set aspect 1.6
+# The outline was fixed at RTL freeze: 45% starting utilization at an aspect of 1.6 gave a
+# core of 6,352 sites by 673 rows. The starting utilization counts the synthesized cells with
+# their scan twins, which the scan stage puts in later, and the macros, over the core area.
+set core_width [expr {6352 * $site_width}]
+set core_height [expr {673 * $row_height}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,9 +35,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # The margins are whole sites and rows, so the core grid stays on the die's track grid.
 set margin_x [expr {22 * $site_width}]
@@ -51,8 +50,8 @@ initialize_floorplan -site unithd -die_area [list 0 0 $die_x1 $die_y1] -core_are
 source $platform_dir/make_tracks.tcl
 read_constraints
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height $die_x1 $die_y1]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_x1 $die_y1 [expr {100 * $start_utilization}]]
 
 # macros by master and instance name
 proc find_macro {master pattern} {

@@ -81,3 +81,15 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1200000
+
+# outline at RTL freeze: 45% starting utilization at 1.6:1 gives 2942.16 x 1852.32 um
+[[goal]]
+figure = "die_area_um2"
+min = 5395000
+max = 5480000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
