@@ -40,6 +40,41 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
+# lane clock gates
+# The builder can hang one lane's phasor gate behind a balancing buffer, a level below the
+# other two. Route run 3 did so for lane 1, whose registers were then clocked 0.26 ns after
+# the ungated ones at the slow corner. Every phasor gate joins the clock net of the shallowest
+# one, so the three gated branches start at the same level, and hold is repaired below.
+proc tree_level {net} {
+  set level 0
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+      return $level
+    }
+    incr level
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set phasor_gates {}
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} { continue }
+  if {![string match *phasor_clk [[[$inst findITerm GCLK] getNet] getName]]} { continue }
+  set net [[$inst findITerm CLK] getNet]
+  lappend phasor_gates [list $inst $net [tree_level $net]]
+}
+set phasor_gates [lsort -integer -index 2 $phasor_gates]
+set gate_net [lindex $phasor_gates 0 1]
+foreach gate $phasor_gates {
+  lassign $gate inst net level
+  if {$net ne $gate_net} {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $gate_net
+  }
+  puts [format "cts: %s at level %d, on %s at level %d" [$inst getName] $level [$gate_net getName] [tree_level $gate_net]]
+}
+
 # leaves of the register tree
 # A leaf is a clock buffer that drives register clock pins. Its input net is the branch
 # one level up.

@@ -9,7 +9,10 @@ set reports $build_dir/reports
 # Left to itself buffer_ports picks a delay cell, so the port buffers are named.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+# Wires are split at 500 um. Route run 3 left an SRAM address net of 885 um behind one
+# buf_12, whose slew at the macro pin reached 0.767 ns, and such long runs into the SRAMs'
+# small pin gates also break the antenna ratio.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
 
 # detailed placement
 # A conb_1 that abuts some cells breaks the npc.2 rule, so ties keep one site free each side.

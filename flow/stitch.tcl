@@ -95,14 +95,31 @@ foreach inst $flops {
 # Chains 0 to 6 split the clk_core flops into vertical stripes of equal count. Each chain
 # runs north through the west half of its stripe and back south through the east half, so
 # both ends lie near the scan pins on the south edge.
+# Within a half the chain crosses bands 40 um high, alternately east and west. Sorted by
+# height alone, route run 3's hops zig-zagged across the half stripe, and 121 were longer
+# than 200 um, several of them with met3 runs over the antenna ratio at an SCD pin.
+proc order_half {units direction} {
+  set bands {}
+  foreach unit $units {
+    dict lappend bands [expr {int(floor([lindex $unit 1] / 40.0))}] $unit
+  }
+  set order {}
+  set eastward 1
+  foreach band [lsort -integer {*}$direction [dict keys $bands]] {
+    set sort [expr {$eastward ? "-increasing" : "-decreasing"}]
+    foreach unit [lsort -real $sort -index 0 [dict get $bands $band]] {
+      lappend order {*}[lindex $unit 2]
+    }
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
 proc order_stripe {units} {
   set units [lsort -real -index 0 $units]
   set half [expr {[llength $units] / 2}]
-  set west [lsort -real -index 1 [lrange $units 0 [expr {$half - 1}]]]
-  set east [lsort -real -decreasing -index 1 [lrange $units $half end]]
-  set order {}
-  foreach unit [concat $west $east] { lappend order {*}[lindex $unit 2] }
-  return $order
+  set west [order_half [lrange $units 0 [expr {$half - 1}]] -increasing]
+  set east [order_half [lrange $units $half end] -decreasing]
+  return [concat $west $east]
 }
 
 set core_units [lsort -real -index 0 [dict get $units core]]
