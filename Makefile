@@ -110,6 +110,7 @@ clean-flow:
 
 # Checks of the RTL and the bench, the flow through global placement, and the early sign-off
 SIGNOFF_CORES ?= 8
+CI_SIGNOFF_CORES ?= 6
 .PHONY: ci cases lanes lockstep xcheck scan-shift check-clocks own-checks signoff
 
 cases:
@@ -166,8 +167,14 @@ lanes:
 lockstep:
 	scripts/lockstep.sh $(or $(REF),c8d0b30) $(or $(ROUND),current)
 
-ci: cases xcheck
-	signoff run signoff/srp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+# The RTL checks and the layout run side by side, each with its own sign-off folder.
+.PHONY: ci-rtl ci-layout
+ci:
+	$(MAKE) -j2 --output-sync=line ci-rtl ci-layout
+
+ci-rtl: cases xcheck
+	signoff run signoff/srp.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff/ci
 	$(MAKE) lanes
-	$(MAKE) ci-flow
+
+ci-layout: ci-flow
 	signoff run signoff/srp.toml --early $(BUILD_DIR)/global.odb -j $(SIGNOFF_CORES) --out build/signoff/early
