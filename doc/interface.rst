@@ -5,6 +5,10 @@ This document specifies everything that is seen at the ports and registers of ``
 A testbench can be written from it alone, together with the arithmetic in the
 specification (section "Arithmetic"), which fixes every output bit.
 
+The block has two revisions. Revision A is the design frozen at RTL freeze, and revision B
+adds the low-cut function (``CONTROL`` bit 2) as the one functional ECO. Everything here
+holds for both revisions, except where a revision is named.
+
 Ports
 -----
 
@@ -327,7 +331,9 @@ Word addresses. Unlisted addresses read as 0 and ignore writes.
      - RW
      - 0
      - bit 0 ``GRID`` (shadowed): 0 full grid, 1 test grid; bit 1 ``APPLY``: write 1 to request a
-       shadow load, reads 1 while pending; bit 2 ``LOW_CUT``: reserved, reads 0, writes ignored
+       shadow load, reads 1 while pending; bit 2 ``LOW_CUT``: in revision A reserved, reads 0,
+       writes ignored; in revision B shadowed, 1 leaves bins 4 to 7 out of every power (see
+       "Low cut")
    * - 0x02
      - ``STATUS``
      - RO
@@ -378,7 +384,8 @@ as 0.
 Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The datapath uses shadow copies of ``GRID``, ``TRACK`` and ``MIC_0`` to ``MIC_7``. A frame
+The datapath uses shadow copies of ``GRID``, ``LOW_CUT`` (revision B), ``TRACK`` and
+``MIC_0`` to ``MIC_7``. A frame
 start loads all shadows from the registers when ``APPLY`` is pending, clears ``APPLY`` and
 sets ``LOADED_FRAME`` to that frame's number. A frame start is the cycle in which the block
 begins to process a complete frame buffer; every result of that frame uses the shadows as
@@ -390,6 +397,62 @@ configuration and then ``CONTROL`` with ``APPLY`` set, and a frame never mixes t
 configurations. When a write and a frame start meet in one cycle, the load takes the
 values from before the write, and a write that sets ``APPLY`` in that cycle leaves it
 pending for the next frame.
+
+Low cut
+~~~~~~~
+
+Ceiling air handling puts most of its noise below 250 Hz, in bins 4 to 7. In revision B a
+frame whose ``LOW_CUT`` shadow is 1 leaves these four bins out of every lane's sum. In
+revision A the bit is reserved, and a frame is always scored over all bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - revision A
+     - revision B
+   * - write of ``CONTROL`` bit 2
+     - ignored
+     - stored in the live bit ``LOW_CUT``
+   * - read of ``CONTROL`` bit 2
+     - 0
+     - the live bit, not the shadow
+   * - shadow
+     - none
+     - loaded from the live bit at a frame start with ``APPLY`` pending, together with the
+       other shadows
+   * - reset value of the live bit and the shadow
+     - no bit
+     - 0, after a core reset as well
+
+The shadow is not visible at any register. A host learns which frame first used it from
+``LOADED_FRAME``, as for the other shadows. ``GRID`` and ``LOW_CUT`` are written together by
+every write of ``CONTROL``, and the apply rules above hold unchanged, so a write of
+``CONTROL`` without bit 1 cancels a pending ``APPLY``. The host therefore changes
+``LOW_CUT`` with one write of ``CONTROL`` that also sets ``APPLY``. For example, a host on
+the full grid that wants the low cut from the next frame writes ``CONTROL`` = 0x6. It reads
+0x6 until the next frame start loads the shadows and 0x4 after it, and ``LOADED_FRAME`` then
+holds that frame's number.
+
+A frame uses one value of the shadow for its coarse and its fine pass. With the shadow at 1,
+a frame differs from one with the shadow at 0 only in its powers:
+
+* The spectrum port and the intake are unchanged. All 1,024 words of a frame are sent and
+  checked, and the drop rules hold as before.
+* Every lane still steps its phasor through bins 4 to 7 of each pair, so bins 8 to 131 get
+  exactly the phasors and terms that they get with the shadow at 0. Only the terms of bins
+  4 to 7 are not added. Every coarse and fine power is therefore the sum over bins 8 to 131
+  of all 28 pairs, as given in the specification (section "Revision B").
+* The power banks, which the memory window shows, hold these powers. The local maxima, the
+  refinement, the fills, the talker slots and the report words follow from them by the
+  unchanged rules, and the report has no field that shows ``LOW_CUT``.
+* The frame takes the same number of cycles, and ``spec_ready``, ``rpt_valid``, ``STATUS``
+  and the window waits behave as with the shadow at 0.
+
+With the shadow at 0, revision B gives the same outputs as revision A in every cycle, apart
+from the read-back of ``CONTROL`` bit 2. ``ID`` reads the same value in both revisions. A
+host that must know the revision writes ``LOW_CUT`` as part of a configuration and reads
+``CONTROL`` back.
 
 Memory window
 ~~~~~~~~~~~~~

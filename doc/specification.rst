@@ -654,3 +654,66 @@ outputs must leave 6.0 ns before the next edge. The register port has 10 ns each
 without a hold check, because each is qualified by a synchronized level that follows the
 data by at least two cycles of the receiving clock (assertions in ``srp_reg_port`` and
 ``srp_regs`` hold the data stable while the level is raised).
+
+Revision B
+----------
+
+Revision B is the frozen design with one functional change, the low-cut bit (``CONTROL``
+bit 2, ``LOW_CUT``). What the host sees of it is in the interface document (section "Low
+cut"). The RTL of revision B is the frozen RTL with ``eco/low_cut.patch`` applied, and the
+layout is an ECO on the frozen database: the clock tree and the macros stay, at most 300
+cells are added or moved, and the two new flops join existing clk_core leaves and scan
+chains 0 to 6. In revision A the bit has no flop and reads as 0.
+
+Arithmetic
+~~~~~~~~~~
+
+With the ``LOW_CUT`` shadow at 1, step 2 of the lane (section "Lane") is skipped for bin
+indices n = 0 to 3, which are bins 4 to 7:
+
+1. ``W = start`` of pair p at n = 0, else ``W = cmul(W, step)`` of the previous bin.
+2. ``acc = acc + b_I * W_I - b_Q * W_Q``, wrapped to 32 bits, for n = 4 to 127 only.
+
+Step 1 still runs for every n, so every term of n = 4 to 127 is the term of revision A, and
+the power is the revision-A power less the terms of n = 0 to 3, wrapped to 32 bits. The
+peak search, the refinement and the talker slots take these powers by their unchanged
+rules. The reference model has the same option, and ``model/make_cases.py --revision B``
+writes the revision-B case ``tests/cases/low_cut``, which revision A does not read.
+
+Changes to the units
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+     - new flops
+   * - ``srp_regs``
+     - live bit ``low_cut``, written with ``CONTROL`` and read back as its bit 2; shadow
+       ``cfg_low_cut``, loaded with the other shadows
+     - 2
+   * - ``srp``
+     - ``cfg_low_cut`` from ``srp_regs`` to ``srp_correlator``
+     - 0
+   * - ``srp_correlator``
+     - ``term_cut`` to every lane, high while ``cfg_low_cut`` is set and the issue counter
+       stands at bin index 5 to 8
+     - 0
+   * - ``srp_lane``
+     - the accumulate add takes zero in place of the term while ``term_cut`` is high
+     - 0
+
+A lane adds the term of a bin five cycles after the correlator issues that bin: two cycles
+of bank read, then the broadcast, copy and term registers. The issue never pauses inside a
+pair, because the only stall is at a pair boundary, so while the issue counter stands at bin
+index 5 to 8 every lane's adder holds the term of bin index 0 to 3 of the same pair. We
+decode ``term_cut`` from the counter for that reason, which needs no flop, and any change
+to the depth of that pipeline must move the window with it.
+
+The phasor loop, the step digits, the copy and term registers, the clock gate enables and the
+result readout are unchanged. The new gates lie on the term-to-sum path of each lane (one
+gate for each of the 21 term bits, in front of the adder), on the decode from the issue
+counter and in the register file, about 100 gates in all. In the synthesis timing of loop
+round 1 the term-to-sum path had 2.68 ns of slack in the block, against the 1.5 ns kept
+for this change.
