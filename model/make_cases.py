@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Writes the testbench cases under tests/cases/ from the reference model and checks them."""
 
+import argparse
 import math
 import os
 import sys
 import time
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -38,18 +39,24 @@ def make_config(grid, radius_mm, threshold, hold, rotation_degrees=0.0):
 
 
 def apply_write(config):
-    return (model.ADDRESS_CONTROL, config.grid | 2)
+    return (model.ADDRESS_CONTROL, model.control_value(config) | 2)
 
 
 # Acoustic stimulus
 
-def talker_frame(rng, config, talkers):
-    """One frame of (I, Q) samples in word order for talkers (amplitude, theta, phi in degrees)."""
+def talker_frame(rng, config, talkers, hum=None):
+    """One frame of (I, Q) samples in word order for talkers (amplitude, theta, phi in degrees).
+
+    hum, given in the same form, is a source in bins 4 to 7 alone, drawn after the talkers.
+    """
     bins = np.arange(model.FIRST_BIN, model.FIRST_BIN + model.BINS)
     mic_x = np.array(config.mic_x, dtype=float)
     mic_y = np.array(config.mic_y, dtype=float)
     spectrum = np.zeros((model.MICS, model.BINS), dtype=complex)
-    for amplitude, theta, phi in talkers:
+    sources = [(talker, None) for talker in talkers]
+    if hum is not None:
+        sources.append((hum, bins < model.FIRST_BIN + model.LOW_CUT_BINS))
+    for (amplitude, theta, phi), band in sources:
         u_x = math.sin(math.radians(theta)) * math.cos(math.radians(phi))
         u_y = math.sin(math.radians(theta)) * math.sin(math.radians(phi))
         delay = mic_x * u_x + mic_y * u_y
@@ -59,6 +66,8 @@ def talker_frame(rng, config, talkers):
         # transform hides the others, whereas speech leaves each talker bins of its own.
         source = rng.standard_normal((2, model.BINS))
         source = (source[0] + 1j * source[1]) / math.sqrt(2)
+        if band is not None:
+            source = np.where(band, source, 0)
         spectrum += amplitude * source[None, :] * np.exp(
             2j * math.pi * np.outer(delay, bins) / 65536)
     noise = rng.standard_normal((2, model.MICS, model.BINS))
@@ -117,6 +126,7 @@ class Case:
     segments: list
     checks: list = field(default_factory=list)
     located: bool = True
+    revision: str = "A"
 
 
 def good_segment(rng, config, talkers, frames):
@@ -254,6 +264,29 @@ def case_backpressure():
     return case
 
 
+def case_low_cut():
+    cut = replace(make_config(1, 60, 200, 2), low_cut=1)
+    plain = replace(cut, low_cut=0)
+    rng = np.random.default_rng(1011)
+    talkers = [(1.0, 40.0, 100.0), (0.6, 65.0, 280.0)]
+    hum = (4.0, 75.0, 200.0)
+
+    def segment(frame_configs, writes):
+        samples = [talker_frame(rng, config, talkers, hum) for config in frame_configs]
+        words = [w for frame in samples for w in model.frame_words(frame)]
+        return Segment(words, writes, frame_configs, [talkers] * len(frame_configs),
+                       len(frame_configs))
+
+    def load(config):
+        return model.config_writes(config) + [apply_write(config)]
+
+    first = segment([cut] * 3, {0: load(cut)})
+    second = segment([plain, cut, cut, plain], {0: load(plain), 1: load(cut), 3: load(plain)})
+    case = Case("low_cut", {"A": cut, "B": plain}, [first, second], revision="B")
+    case.checks.append(check_low_cut)
+    return case
+
+
 # Self-checks
 
 class CheckFailure(Exception):
@@ -368,10 +401,31 @@ def check_segment_counts(case):
                     f"{case.name} segment {s} frame {record.number}: wrong configuration")
 
 
+def check_low_cut(case):
+    """Compares each segment with revision A, which ignores LOW_CUT."""
+    for s, segment in enumerate(case.segments):
+        records, _ = model.run_segment(segment.words, segment.writes_before_frame)
+        for revision_a, revision_b in zip(records, segment.records):
+            where = f"{case.name} segment {s} frame {revision_b.number}"
+            if revision_b.config.low_cut:
+                require(revision_a.report != revision_b.report,
+                        f"{where}: the report does not show the low cut")
+                require(all(a != b for a, b in zip(revision_a.result.coarse_powers,
+                                                   revision_b.result.coarse_powers)),
+                        f"{where}: a coarse power does not change with the low cut")
+            else:
+                require(revision_a.result.coarse_powers == revision_b.result.coarse_powers
+                        and revision_a.result.fine_powers == revision_b.result.fine_powers,
+                        f"{where}: powers differ without the low cut")
+    loaded = [loaded_indices(case, segment) for segment in case.segments]
+    require(loaded == [[0, 0, 0], [1, 0, 0, 1]], f"{case.name}: configuration schedule {loaded}")
+
+
 def check_scalar_against_vector(case):
     """Runs the scalar path over a whole test-grid segment and compares every result."""
     segment = case.segments[0]
-    records, drops = model.run_segment(segment.words, segment.writes_before_frame, scalar=True)
+    records, drops = model.run_segment(segment.words, segment.writes_before_frame, scalar=True,
+                                       revision=case.revision)
     require(drops == segment.drops, "scalar path: drop count differs")
     for scalar, vector in zip(records, segment.records):
         for name in ("phases", "coarse_powers", "fine_powers", "peaks", "refined"):
@@ -472,9 +526,17 @@ def summary(case):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--revision", choices=("A", "B"), default="A",
+                        help="A writes the cases of the frozen design, B those of the low cut")
+    arguments = parser.parse_args()
+
     started = time.time()
-    builders = [case_workload, case_talkers2, case_talkers4, case_fills, case_window, case_ties,
-                case_config, case_malformed, case_backpressure]
+    if arguments.revision == "B":
+        builders = [case_low_cut]
+    else:
+        builders = [case_workload, case_talkers2, case_talkers4, case_fills, case_window,
+                    case_ties, case_config, case_malformed, case_backpressure]
     misses = []
 
     try:
@@ -485,15 +547,15 @@ def main():
     for build in builders:
         case = build()
         for segment in case.segments:
-            segment.records, segment.drops = model.run_segment(segment.words,
-                                                               segment.writes_before_frame)
+            segment.records, segment.drops = model.run_segment(
+                segment.words, segment.writes_before_frame, revision=case.revision)
         write_case(case)
         print(summary(case))
 
         checks = [check_segment_counts] + case.checks
         if case.located:
             checks.append(check_strongest_talker)
-        if case.name == "talkers2":
+        if case.name in ("talkers2", "low_cut"):
             checks.append(check_scalar_against_vector)
         if case.name == "workload":
             checks.append(check_full_grid_units)

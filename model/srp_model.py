@@ -23,6 +23,9 @@ MICS = 8
 BINS = 128
 FIRST_BIN = 4
 FRAME_WORDS = MICS * BINS
+
+# Revision B leaves bin indices 0 to 3 (bins 4 to 7) out of the sums when LOW_CUT is set.
+LOW_CUT_BINS = 4
 PAIRS = [(i, j) for i in range(MICS) for j in range(i + 1, MICS)]
 SLOTS = 4
 PEAKS = 4
@@ -180,13 +183,15 @@ def cmul(a, b):
     return wrap(real, 12), wrap(imag, 12)
 
 
-def lane_power(bins, phasors):
+def lane_power(bins, phasors, low_cut=0):
     acc = 0
     for row, (start, step) in zip(bins, phasors):
         w = start
         for n, (b_i, b_q) in enumerate(row):
             if n:
                 w = cmul(w, step)
+            if low_cut and n < LOW_CUT_BINS:
+                continue
             acc = wrap(acc + b_i * w[0] - b_q * w[1], 32)
     return acc
 
@@ -374,6 +379,12 @@ class Config:
     mic_y: tuple
     threshold: int
     hold: int
+    low_cut: int = 0
+
+
+def control_value(config):
+    """CONTROL with GRID and LOW_CUT, APPLY clear."""
+    return (config.grid & 1) | ((config.low_cut & 1) << 2)
 
 
 def config_writes(config):
@@ -381,12 +392,15 @@ def config_writes(config):
     writes = [(ADDRESS_MIC + m, ((config.mic_y[m] & 0xFFFF) << 16) | (config.mic_x[m] & 0xFFFF))
               for m in range(MICS)]
     writes.append((ADDRESS_TRACK, ((config.hold & 0xF) << 16) | (config.threshold & 0x1FFF)))
-    writes.append((ADDRESS_CONTROL, config.grid & 1))
+    writes.append((ADDRESS_CONTROL, control_value(config)))
     return writes
 
 
 class Registers:
-    def __init__(self):
+    """Register file of revision A, or of revision B, which keeps CONTROL bit 2."""
+
+    def __init__(self, revision="A"):
+        self.control_mask = 0x5 if revision == "B" else 0x1
         self.control = 0
         self.track = 0
         self.mic = [0] * MICS
@@ -399,11 +413,12 @@ class Registers:
                       tuple(wrap(v & 0xFFFF, 16) for v in self.mic),
                       tuple(wrap(v >> 16, 16) for v in self.mic),
                       self.track & 0x1FFF,
-                      (self.track >> 16) & 0xF)
+                      (self.track >> 16) & 0xF,
+                      (self.control >> 2) & 1)
 
     def write(self, address, data):
         if address == ADDRESS_CONTROL:
-            self.control = data & 1
+            self.control = data & self.control_mask
             self.apply_pending = bool(data & 2)
         elif address == ADDRESS_TRACK:
             self.track = data & 0xF1FFF
@@ -437,7 +452,8 @@ def score_frame_scalar(samples, config):
     bins = pair_bins(phases)
 
     def power(theta_phi):
-        return lane_power(bins, delay_phasors(config.mic_x, config.mic_y, *theta_phi))
+        return lane_power(bins, delay_phasors(config.mic_x, config.mic_y, *theta_phi),
+                          config.low_cut)
 
     coarse = [power(direction_angles(config.grid, c)) for c in range(shape.coarse_count)]
     peaks = choose_peaks(config.grid, coarse)
@@ -517,7 +533,7 @@ def pair_bin_arrays(phases):
     return table[d, 0], table[d, 1]
 
 
-def lane_power_array(bin_i, bin_q, start_i, start_q, step_i, step_q):
+def lane_power_array(bin_i, bin_q, start_i, start_q, step_i, step_q, low_cut=0):
     w_i, w_q = start_i.copy(), start_q.copy()
     acc = np.zeros(start_i.shape, dtype=np.int64)
     for n in range(BINS):
@@ -525,6 +541,8 @@ def lane_power_array(bin_i, bin_q, start_i, start_q, step_i, step_q):
             real = _wrap_array((w_i * step_i - w_q * step_q + 512) >> 10, 12)
             imag = _wrap_array((w_i * step_q + w_q * step_i + 512) >> 10, 12)
             w_i, w_q = real, imag
+        if low_cut and n < LOW_CUT_BINS:
+            continue
         acc += bin_i[None, :, n] * w_i - bin_q[None, :, n] * w_q
     return _wrap_array(acc.sum(axis=1), 32)
 
@@ -532,7 +550,7 @@ def lane_power_array(bin_i, bin_q, start_i, start_q, step_i, step_q):
 def score_directions_array(bins, config, directions):
     theta, phi = direction_angle_arrays(config.grid, directions)
     phasors = delay_phasor_arrays(config.mic_x, config.mic_y, theta, phi)
-    return [int(v) for v in lane_power_array(*bins, *phasors)]
+    return [int(v) for v in lane_power_array(*bins, *phasors, config.low_cut)]
 
 
 def score_frame(samples, config):
@@ -558,14 +576,14 @@ class FrameRecord:
     report: list
 
 
-def run_segment(words, writes_before_frame, scalar=False):
+def run_segment(words, writes_before_frame, scalar=False, revision="A"):
     """Runs a word stream from the block reset state.
 
     writes_before_frame[k] is the list of (address, data) register writes that the host
     completes before the start of processed frame k.
     """
     frames, drops = intake_stream(words)
-    registers = Registers()
+    registers = Registers(revision)
     slots = [Slot()] * SLOTS
     records = []
     for number, samples in enumerate(frames):
@@ -615,6 +633,26 @@ def selftest():
     check("full grid c=511 o=63", direction_angles(0, 511, 63), (16384 - 64, 31 * 2048 + 7 * 128))
     check("test grid c=9 o=0", direction_angles(1, 9, 0), (6144 - 1024, 8192 - 3 * 1024))
     check("cmul unity", cmul((1024, 0), (300, -200)), (300, -200))
+
+    # low cut against zeroed bins, whose terms are 0 in any case
+    rng = np.random.default_rng(11)
+    bins = [[pair_phasor(int(d)) for d in row] for row in rng.integers(0, 256, (28, BINS))]
+    phasors = [((int(a), int(b)), (int(c), int(d)))
+               for a, b, c, d in rng.integers(-1024, 1024, (28, 4))]
+    zeroed = [[(0, 0)] * LOW_CUT_BINS + row[LOW_CUT_BINS:] for row in bins]
+    check("low cut", lane_power(bins, phasors, 1), lane_power(zeroed, phasors))
+    bin_i = np.array([[b[0] for b in row] for row in bins])
+    bin_q = np.array([[b[1] for b in row] for row in bins])
+    arrays = [np.array([[v] for v in column]).T for column in zip(*[
+        (s[0], s[1], t[0], t[1]) for s, t in phasors])]
+    check("low cut, vector path", int(lane_power_array(bin_i, bin_q, *arrays, 1)[0]),
+          lane_power(bins, phasors, 1))
+
+    # CONTROL bit 2 is kept by revision B only
+    for revision, expected in (("A", 0), ("B", 1)):
+        registers = Registers(revision)
+        registers.write(ADDRESS_CONTROL, 0x7)
+        check(f"LOW_CUT shadow, revision {revision}", registers.frame_start(0).low_cut, expected)
 
     for failure in failures:
         print("FAIL", failure)
