@@ -698,22 +698,25 @@ Changes to the units
      - 0
    * - ``srp_correlator``
      - ``term_cut`` to every lane, high while ``cfg_low_cut`` is set and the issue counter
-       stands at bin index 5 to 8
+       stands at bin index 4 to 7
      - 0
    * - ``srp_lane``
-     - the accumulate add takes zero in place of the term while ``term_cut`` is high
+     - the term register takes zero in place of the term while ``term_cut`` is high, so the
+       accumulate add takes zero for those bins
      - 0
 
-A lane adds the term of a bin five cycles after the correlator issues that bin: two cycles
-of bank read, then the broadcast, copy and term registers. The issue never pauses inside a
-pair, because the only stall is at a pair boundary, so while the issue counter stands at bin
-index 5 to 8 every lane's adder holds the term of bin index 0 to 3 of the same pair. We
-decode ``term_cut`` from the counter for that reason, which needs no flop, and any change
-to the depth of that pipeline must move the window with it.
+A lane takes the term of a bin into its term register four cycles after the correlator
+issues that bin: two cycles of bank read, then the broadcast and copy registers. The issue
+never pauses inside a pair, because the only stall is at a pair boundary. So while the issue
+counter stands at bin index 4 to 7, every lane forms the term of bin index 0 to 3 of the
+same pair. We decode ``term_cut`` from the counter for that reason, which needs no flop, and
+any change to the depth of that pipeline must move the window with it.
 
-The phasor loop, the step digits, the copy and term registers, the clock gate enables and the
-result readout are unchanged. The new gates lie on the term-to-sum path of each lane (one
-gate for each of the 21 term bits, in front of the adder), on the decode from the issue
-counter and in the register file, about 100 gates in all. In the synthesis timing of loop
-round 1 the term-to-sum path had 2.68 ns of slack in the block, against the 1.5 ns kept
-for this change.
+The phasor loop, the step digits, the copy register, the clock gate enables, the sum and the
+result readout are unchanged. The new logic is one gate in front of each of the 21 term
+flops of every lane, the decode from the issue counter and two gates in the register file,
+about 70 gates and the two flops. The gates in front of the term flops end the copy-to-term
+path, which had 3.9 ns of slack at the worst lane in route run 3, against the 1.5 ns kept for
+this change. ``term_cut`` reaches them from the issue counter through the decode and the
+buffers that spread it over the lanes, a short path. The run record of the revision B RTL
+gives the synthesis counts and timing.

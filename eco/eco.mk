@@ -1,0 +1,53 @@
+# Revision B: the frozen sources with the patches of eco/ applied to a copy
+
+ECO_DIR := $(CURDIR)/build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPY := design.json rtl tb tests model scripts signoff doc flow constraints
+
+.PHONY: eco-rtl eco-synth eco-cases eco-case-run eco-lockstep
+
+# A patch must apply exactly, without offset or fuzz, because the frozen tree never moves.
+eco-rtl:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  output=$$(patch -d $(ECO_SRC) -p1 -F0 --batch --forward --no-backup-if-mismatch \
+	    --reject-file=- -i $(CURDIR)/$$patch) || { echo "$$output"; echo "$$patch does not apply"; exit 1; }; \
+	  echo "$$output"; \
+	  if grep -q -e offset -e fuzz <<< "$$output"; then echo "$$patch applies only with offset or fuzz"; exit 1; fi; \
+	done
+
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_SRC)/rtl BUILD_DIR=$(ECO_DIR)/flow
+
+eco-cases:
+	python3 model/make_cases.py --revision B
+	git diff --exit-code -- tests/cases/low_cut
+	test -z "$$(git status --porcelain -- tests/cases/low_cut)"
+
+# the model's low-cut case and one base case through the case harness, on the patched RTL
+eco-case-run: eco-rtl
+	mkdir -p $(ECO_DIR)/cases/models
+	for model in $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_*.v; do \
+	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $$model > $(ECO_DIR)/cases/models/$$(basename $$model); \
+	done
+	cd $(ECO_SRC) && verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module srp_case_tb -Mdir $(ECO_DIR)/cases/obj \
+	  tests/models/sky130_fd_sc_hd__sdlclkp_1.v $(ECO_DIR)/cases/models/*.v \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  tests/harness/srp_case_tb.sv > $(ECO_DIR)/cases/build.log 2>&1
+	status=0; \
+	for case in low_cut talkers2; do \
+	  (cd $(ECO_SRC) && $(ECO_DIR)/cases/obj/Vsrp_case_tb +case=tests/cases/$$case) > $(ECO_DIR)/cases/$$case.log 2>&1; \
+	  grep -H "^LANES" $(ECO_DIR)/cases/$$case.log | head -5; \
+	  grep -q "^LANES PASS" $(ECO_DIR)/cases/$$case.log || status=1; \
+	done; \
+	exit $$status
+
+# every output in every cycle of the workload, patched RTL with LOW_CUT clear against the
+# frozen RTL of REF
+eco-lockstep: eco-rtl
+	cd $(ECO_SRC) && GIT_DIR=$$(git -C $(CURDIR) rev-parse --absolute-git-dir) \
+	  scripts/lockstep.sh $(or $(REF),HEAD) low_cut_clear
