@@ -111,3 +111,13 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - 501 m3.6 min-area; 16 antenna nets, 1 slew pin
      - 476,139 um2 of cells, 5.45 mm2 die
      - route_run3.rst
+   * - revision B RTL
+     - 953b65b with ``eco/low_cut.patch``
+     - synthesis, lockstep and case runs
+     -
+     -
+     -
+     - not placed
+     - not run
+     - 59,691 cells (base 59,734), 4,857 flops (base 4,855)
+     - eco_rtl.rst

@@ -113,3 +113,29 @@ clocked by both clocks, and a SPEF without one leaf net failed as well. Its firs
 tree also found a fault of the tree stage: a repair buffer on an SRAM address net had been
 taken for a clock leaf, and one SRAM's port-1 clock hung on it. Leaves are now recognized by
 register clock pins.
+
+Revision B
+----------
+
+``make eco-rtl`` stopped on a copy of the project whose ``rtl/srp_lane.sv`` had two lines
+added at its top, and on one with a space added to a context line of the patch::
+
+    eco/low_cut.patch applies only with offset or fuzz
+    1 out of 2 hunks FAILED
+    eco/low_cut.patch does not apply
+
+The model's self-test failed with the scalar lane cutting one bin too many (``n <=`` for
+``n <``) and with revision B's register file dropping bit 2::
+
+    FAIL low cut: got 4159131, expected 3893861
+    FAIL LOW_CUT shadow, revision B: got 0, expected 1
+
+The self-test and ``model/make_cases.py --revision B`` failed with the vector path cutting no
+bin::
+
+    FAIL low cut, vector path: got 4443192, expected 3893861
+    SELF-CHECK MISS: low_cut segment 0 frame 0: the report does not show the low cut
+    SELF-CHECK MISS: scalar path: coarse_powers differ in frame 0
+
+The case run and the lockstep run of revision B failed on wrong RTL as the run record of the
+revision B RTL shows.
