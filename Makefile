@@ -178,3 +178,6 @@ ci-rtl: cases xcheck
 
 ci-layout: ci-flow
 	signoff run signoff/srp.toml --early $(BUILD_DIR)/global.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# revision B
+include eco/eco.mk
