@@ -39,6 +39,16 @@ latency that the block's timing views assume. Inputs are driven by a buf_2 equiv
 spectrum and report interfaces allow 5.3 ns of input delay and 6.0 ns of output delay with
 20 fF of load, the register port 10 ns each way with 50 fF.
 
+Power
+-----
+
+The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, on 67 horizontal met5 straps
+each, 3.2 um wide at a 27.2 um pitch, which run across the whole core and end at its east and
+west edges. The chip's grid must join every strap at both ends, because no metal above met5
+can reach the straps in between. The block's static drop was judged with exactly that feed
+(134 points a net, at the strap ends) at the workload's 109.5 mW, and came to 0.2% of the
+supply. The SRAMs are counted at 5 mW each, so the power and drop figures are estimates.
+
 Views
 -----
 

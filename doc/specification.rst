@@ -511,7 +511,10 @@ Clocks, resets and modes
      - scan chains
 
 The modes are ``func`` and ``shift``. Full scan replaces every flop in eight chains. Chains 0
-to 6 hold clk_core flops, balanced within 10%, and chain 7 holds the clk_reg flops. No chain
+to 6 hold clk_core flops, balanced within 10%, and chain 7 holds the clk_reg flops. Chains 0
+to 6 each take a vertical stripe of the core, north through its west half and back south
+through its east half, crossing bands 40 um high alternately east and west, so that a hop
+rarely exceeds a band's width. No chain
 ends on a synchronizer's first stage. Clock gates are the kit's ``sdlclkp`` behind
 ``srp_clock_gate``. Each lane's phasor register has its own gate, which holds the phasor
 when no bin is broadcast, with ``scan_en`` on the test enable. With ``test_mode`` high the reset synchronizers pass the
@@ -523,7 +526,10 @@ Clock tree
 The tree of ``clk_core`` starts at a clkbuf_16 beside the ``clk_core`` pin and ends in
 clusters of at most 20 registers within 60 um, built from clkbuf_4, clkbuf_8 and
 clkbuf_16 with balanced levels. The three gated phasor branches get as many levels as the
-free ones. The eight SRAM clock pins are taken off the clock before the tree is built and
+free ones, and the three phasor gates hang on one clock net at one tree level. The builder can
+put one gate behind a balancing buffer (lane 1 in route run 3, whose registers were then
+clocked 0.26 ns after the ungated ones), so the clock-tree stage moves every gate onto the net
+of the shallowest one and repairs hold afterwards. The eight SRAM clock pins are taken off the clock before the tree is built and
 each is then driven by a clkbuf_16 of its own, placed at the nearest leaf of the register
 tree and fed from that leaf's branch, so that an SRAM is clocked with the registers that
 feed and read it. Registers that the builder leaves on a branch net move to the nearest
@@ -642,6 +648,16 @@ centred under the unit that serves it.
 The power grid has met1 rails, met4 straps of 1.6 um at a 27.14 um pitch over the logic and
 met5 straps of 3.2 um at 27.2 um over the whole core, which also join each macro's met4
 supply ring. Signals route on met1 to met4, so no signal crosses a macro.
+
+The chip can feed the grid only at the ends of the met5 straps on the core's east and west
+edges, because sky130 has no metal above met5. Each net has 67 straps, each fed at both ends.
+At the workload's 109.5 mW (the SRAMs counted at 5 mW each), a rail carries about 61 mA, or
+0.91 mA a strap. A 3.2 um strap across the 2,922 um core is about 913 squares, or 26 ohm at
+0.029 ohm a square, and a strap fed at both ends under an even load drops I R / 8 at its
+middle, 3.0 mV or 0.17% of 1.8 V. The 3% target would allow straps far narrower, but met5
+carries no signal and wider straps cost nothing. The met4 straps are spaced so that every
+cell lies within 13.6 um of one. The sign-off run of route run 3 with this feed measured
+0.20% (3.6 mV) on each rail.
 
 Timing budget
 -------------
