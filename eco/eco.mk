@@ -51,3 +51,28 @@ eco-case-run: eco-rtl
 eco-lockstep: eco-rtl
 	cd $(ECO_SRC) && GIT_DIR=$$(git -C $(CURDIR) rev-parse --absolute-git-dir) \
 	  scripts/lockstep.sh $(or $(REF),HEAD) low_cut_clear
+
+# revision B layout: the ECO stage on the base revision's final database, then the base
+# revision's final, extraction, GDS and report stages in the ECO's own build folder
+ECO_BUILD := $(ECO_DIR)/flow
+.PHONY: eco-layout eco-report eco-signoff
+
+eco-layout: final eco-synth
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/final.log
+	for corner in min nom max; do \
+	  EXTRACT_CORNER=$$corner BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/extract.tcl > $(ECO_BUILD)/logs/extract_$$corner.log 2>&1 || exit 1; \
+	done
+	flow/gds.sh $(ECO_BUILD) > $(ECO_BUILD)/logs/gds.log 2>&1
+
+eco-report: eco-layout
+	for mode in func shift; do for corner in slow fast; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/report.tcl 2>&1 \
+	    | tee $(ECO_BUILD)/logs/report_$${mode}_$$corner.log || exit 1; \
+	done; done
+
+# The patched copy is a project tree of its own, whose build folder is the ECO's.
+eco-signoff: eco-layout
+	ln -sfn $(ECO_DIR) $(ECO_SRC)/build
+	cd $(ECO_SRC) && signoff run signoff/srp.toml -D variant=eco -j $(SIGNOFF_CORES)

@@ -1,0 +1,235 @@
+# srp revision B: the LOW_CUT bit on the routed base database
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] route_procs.tcl]
+
+set base_dir $::env(ECO_BASE_DIR)
+set reports $build_dir/reports
+set ::clock_tree_built 1
+read_corners
+read_db $base_dir/6_final.odb
+exclude_cells
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+global_route -start_incremental
+
+# registers of the base revision
+# Each is found by its RTL name, which synthesis keeps in the instance name.
+proc register {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp $pattern [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "eco: [llength $found] registers match $pattern" }
+  return [lindex $found 0]
+}
+proc q_net {inst} { return [[$inst findITerm Q] getNet] }
+proc bit {name index} { return "$name\\\\?\\\[$index\\\\?\\\]" }
+
+set request_seen [register {u_regs/u_request_sync/q\$}]
+set cross_done [register {u_regs/cross_done\$}]
+set window_req [register {u_regs/window_req\$}]
+set apply [register {u_regs/apply\$}]
+set grid [register {u_regs/grid\$}]
+set read_bit [register "u_regs/[bit cross_rdata 2]\\\$"]
+set frame_start [register {u_frame_ctrl/(frame_start|build_start)\$}]
+set cross_we [register {u_reg_port/cross_we\$}]
+set write_bit [register "u_reg_port/[bit cross_wdata 2]\\\$"]
+set address {}
+for {set index 0} {$index < 8} {incr index} {
+  lappend address [q_net [register "u_reg_port/[bit cross_addr $index]\\\$"]]
+}
+set issue_bin {}
+for {set index 0} {$index < 7} {incr index} {
+  lappend issue_bin [q_net [register "u_correlator/[bit issue_bin $index]\\\$"]]
+}
+
+# new cells
+# Every cell and net of the change carries the eco_ prefix. A cell starts at the place of
+# the instance it serves and is legalized with all base cells locked.
+set new_cells {}
+set changed_nets {}
+proc new_net {name} {
+  global changed_nets
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  lappend changed_nets $net
+  return $net
+}
+proc new_cell {master name near pins} {
+  global db block new_cells changed_nets
+  set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] $name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+    if {$net ni $changed_nets} { lappend changed_nets $net }
+  }
+  $inst setLocation {*}[$near getLocation]
+  $inst setPlacementStatus PLACED
+  lappend new_cells $inst
+  return $inst
+}
+
+# CONTROL bit 2 and its shadow
+# The live bit is written like grid (bit 0), when a register write to CONTROL is performed.
+# ADDR_CONTROL is 8'h01, and a write excludes a window read, so perform is the pending request.
+set upper_zero [new_net eco_address_upper_zero]
+set lower_zero [new_net eco_address_lower_zero]
+set is_control [new_net eco_is_control]
+set idle [new_net eco_idle]
+set write_control [new_net eco_write_control]
+set read_control [new_net eco_read_control]
+set low_cut [new_net u_regs/low_cut]
+set low_cut_next [new_net eco_low_cut_next]
+set cfg_low_cut [new_net cfg_low_cut]
+set cfg_low_cut_next [new_net eco_cfg_low_cut_next]
+set load [new_net eco_shadow_load]
+new_cell nor4_1 eco_address_upper $grid [list A [lindex $address 4] B [lindex $address 5] C [lindex $address 6] D [lindex $address 7] Y $upper_zero]
+new_cell nor3_1 eco_address_lower $grid [list A [lindex $address 1] B [lindex $address 2] C [lindex $address 3] Y $lower_zero]
+new_cell and3_1 eco_address_control $grid [list A [lindex $address 0] B $upper_zero C $lower_zero X $is_control]
+new_cell nor2_1 eco_request_idle $grid [list A [q_net $cross_done] B [q_net $window_req] Y $idle]
+new_cell and4_1 eco_write_decode $grid [list A [q_net $request_seen] B $idle C [q_net $cross_we] D $is_control X $write_control]
+new_cell mux2_1 eco_low_cut_mux $grid [list A0 $low_cut A1 [q_net $write_bit] S $write_control X $low_cut_next]
+new_cell and2_1 eco_shadow_decode $grid [list A [q_net $frame_start] B [q_net $apply] X $load]
+new_cell mux2_1 eco_cfg_low_cut_mux $grid [list A0 $cfg_low_cut A1 $low_cut S $load X $cfg_low_cut_next]
+
+# the two flops, on grid's clock leaf, reset and scan enable
+set flop_pins {}
+foreach pin {CLK RESET_B SCE} {
+  lappend flop_pins $pin [[$grid findITerm $pin] getNet]
+}
+set low_cut_flop [new_cell sdfrtp_1 "u_regs/low_cut\$_DFFE_PN0P_" $grid [concat $flop_pins [list D $low_cut_next Q $low_cut]]]
+set cfg_flop [new_cell sdfrtp_1 "u_regs/cfg_low_cut\$_DFFE_PN0P_" $grid [concat $flop_pins [list D $cfg_low_cut_next Q $cfg_low_cut]]]
+
+# scan: both flops follow grid in its chain
+set grid_q [q_net $grid]
+set scan_next {}
+foreach iterm [$grid_q getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { lappend scan_next $iterm }
+}
+if {[llength $scan_next] != 1} { error "eco: grid drives [llength $scan_next] scan inputs" }
+[lindex $scan_next 0] disconnect
+[lindex $scan_next 0] connect $cfg_low_cut
+[$low_cut_flop findITerm SCD] connect $grid_q
+[$cfg_flop findITerm SCD] connect $low_cut
+lappend changed_nets $grid_q
+
+# read-back: CONTROL reads low_cut on bit 2
+set read_next [[$read_bit findITerm D] getNet]
+set read_value [new_net eco_read_bit_next]
+new_cell and4_1 eco_read_decode $read_bit [list A [q_net $request_seen] B $idle C $is_control D $low_cut X $read_control]
+new_cell or2_1 eco_read_merge $read_bit [list A $read_next B $read_control X $read_value]
+[$read_bit findITerm D] disconnect
+[$read_bit findITerm D] connect $read_value
+lappend changed_nets $read_next
+
+# term cut
+# A bin's term is registered four cycles after the bin is issued, so the term registers of
+# bins 4 to 7 load while issue_bin is 4 to 7 (bits 6 to 3 zero, bit 2 one). They then load
+# zero. One buffer a lane drives that lane's 21 term gates.
+set bin_high_zero [new_net eco_bin_high_zero]
+set term_cut [new_net eco_term_cut]
+set anchor [register "u_correlator/[bit issue_bin 2]\\\$"]
+new_cell nor4_1 eco_bin_high $anchor [list A [lindex $issue_bin 3] B [lindex $issue_bin 4] C [lindex $issue_bin 5] D [lindex $issue_bin 6] Y $bin_high_zero]
+new_cell and3_1 eco_term_cut $anchor [list A $bin_high_zero B [lindex $issue_bin 2] C $cfg_low_cut X $term_cut]
+
+set gates 0
+for {set lane 0} {$lane < 3} {incr lane} {
+  set terms {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp "gen_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane/[bit term {(\d+)}]\\\$" [$inst getName] -> index]} {
+      lappend terms [list $index $inst]
+    }
+  }
+  if {[llength $terms] != 21} { error "eco: lane $lane has [llength $terms] term registers" }
+  set lane_cut [new_net eco_term_cut_$lane]
+  new_cell buf_4 eco_term_cut_buffer_$lane [lindex $terms 10 1] [list A $term_cut X $lane_cut]
+  foreach entry $terms {
+    lassign $entry index flop
+    set term_next [[$flop findITerm D] getNet]
+    set gated [new_net eco_term_${lane}_$index]
+    [$flop findITerm D] disconnect
+    [$flop findITerm D] connect $gated
+    lappend changed_nets $term_next
+    new_cell and2b_1 eco_term_gate_${lane}_$index $flop [list A_N $lane_cut B $term_next X $gated]
+    incr gates
+  }
+}
+puts "eco: [llength $new_cells] cells added, $gates term gates"
+
+# placement
+# Each new cell takes the nearest run of abutting decap and fill cells, within two rows,
+# that is wide enough for it. Only those fill cells go, and the rest of the fill and every
+# base cell stay where they were.
+set fill_rows {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match sky130_fd_sc_hd__decap_* $name] || [string match sky130_fd_sc_hd__fill_* $name]} {
+    dict lappend fill_rows [[$inst getBBox] yMin] [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] $inst]
+  }
+}
+dict for {row_y cells} $fill_rows {
+  dict set fill_rows $row_y [lsort -integer -index 0 $cells]
+}
+set row_height [[$db findMaster sky130_fd_sc_hd__fill_1] getHeight]
+set removed_fill 0
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach row_y [dict keys $fill_rows] {
+    if {abs($row_y - $y) > 2 * $row_height} { continue }
+    set cells [dict get $fill_rows $row_y]
+    set count [llength $cells]
+    for {set first 0} {$first < $count} {incr first} {
+      set start [lindex $cells $first 0]
+      set end [lindex $cells $first 1]
+      set last $first
+      while {$end - $start < $width && $last + 1 < $count && [lindex $cells [expr {$last + 1}] 0] == $end} {
+        incr last
+        set end [lindex $cells $last 1]
+      }
+      if {$end - $start < $width} { continue }
+      set distance [expr {abs($start - $x) + abs($row_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $row_y $first $last]
+      }
+    }
+  }
+  if {$best eq {}} { error "eco: no room for [$inst getName]" }
+  lassign $best distance row_y first last
+  set cells [dict get $fill_rows $row_y]
+  set orientation [[lindex $cells $first 2] getOrient]
+  set start [lindex $cells $first 0]
+  for {set index $first} {$index <= $last} {incr index} {
+    odb::dbInst_destroy [lindex $cells $index 2]
+    incr removed_fill
+  }
+  dict set fill_rows $row_y [lreplace $cells $first $last]
+  $inst setOrient $orientation
+  $inst setLocation $start $row_y
+  $inst setPlacementStatus PLACED
+}
+puts "eco: $removed_fill decap and fill cells removed"
+filler_placement -prefix ECO_FILL_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+
+# routing of the changed nets only
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+route_design
+
+for {set round 1} {$round <= 3} {incr round} {
+  set antenna_nets [check_antennas]
+  puts "eco: antenna round $round, $antenna_nets nets over the antenna ratio"
+  if {!$antenna_nets} { break }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  route_design
+}
+check_antennas -report_file $reports/route_antennas.rpt
+save_stage route

@@ -1,0 +1,1 @@
+# revision A: the base layout, built from the checkout
