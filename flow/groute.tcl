@@ -25,7 +25,7 @@ report_worst_slack -min -digits 3
 # the nets further, and a routed wire runs longer than its global route. With 20% margins
 # an SRAM data input reached 1.10 ns of slew behind eleven diodes (limit 0.75 ns), and an
 # SRAM data output drove 41 fF (limit 27.6 fF) at the sign-off run of 175af22.
-repair_design -slew_margin 50 -cap_margin 50 -max_wire_length 500
+repair_design -slew_margin 50 -cap_margin 50
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
