@@ -352,17 +352,14 @@ module srp_peak_search (
   end
 
   // top-4 insertion
-  // The candidate walks down the list and swaps with every entry that it beats, so the list
-  // stays sorted. Each entry takes two cycles, compare and then swap, to keep the wide
-  // compare off the swap enables. A direction takes at least 9 scan steps, so the walk of 8
-  // cycles is over before the next candidate comes.
+  // The candidate walks down the list one entry per cycle and swaps with every entry that it
+  // beats, so the list stays sorted. A direction takes at least 9 scan steps, so the walk of
+  // 4 cycles is over before the next candidate comes.
   logic        cand_valid;
   logic        cand_max;
   logic [31:0] cand_power;
   logic [8:0]  cand_index;
   logic [1:0]  insert_step;
-  logic        insert_phase;
-  logic        swap_due;
   logic        cand_load;
   logic        cand_new_max;
 
@@ -386,38 +383,54 @@ module srp_peak_search (
   assign entry_power = list_power[insert_step];
   assign entry_index = list_index[insert_step];
 
+  // The wide power and index compare is made one cycle ahead and registered, to keep it off
+  // the swap enables. While idle we compare the center against entry 0, and during the walk
+  // the candidate against the entry after the current one. A candidate that has just swapped
+  // is the entry above, which beats the current entry because the list is sorted, so the
+  // compare made for the candidate before it is not used.
+  logic [1:0]  ahead_step;
+  logic [31:0] ahead_power;
+  logic [8:0]  ahead_index;
+  logic        ahead_beats;
+  logic        cand_beats;
+  logic        cand_swapped;
+
+  assign ahead_step = insert_busy ? insert_step + 2'd1 : 2'd0;
+  assign ahead_power = insert_busy ? cand_power : center_power;
+  assign ahead_index = insert_busy ? cand_index : center_index;
+  assign ahead_beats = ($signed(ahead_power) > $signed(list_power[ahead_step]))
+                       | ((ahead_power == list_power[ahead_step])
+                          & (ahead_index < list_index[ahead_step]));
+
+  always_ff @(posedge clk) begin
+    cand_beats <= ahead_beats;
+  end
+
   assign cand_wins = ~entry_valid
                      | (cand_max & ~entry_max)
-                     | ((cand_max == entry_max)
-                        & (($signed(cand_power) > $signed(entry_power))
-                           | ((cand_power == entry_power) & (cand_index < entry_index))));
-  assign cand_swap = insert_busy & insert_phase & swap_due;
+                     | ((cand_max == entry_max) & (cand_swapped | cand_beats));
+  assign cand_swap = insert_busy & cand_valid & cand_wins;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       insert_busy <= 1'b0;
       insert_step <= 2'd0;
-      insert_phase <= 1'b0;
-      swap_due <= 1'b0;
       cand_valid <= 1'b0;
+      cand_swapped <= 1'b0;
     end else if (cand_load) begin
       insert_busy <= 1'b1;
       insert_step <= 2'd0;
-      insert_phase <= 1'b0;
       cand_valid <= 1'b1;
+      cand_swapped <= 1'b0;
     end else if (insert_busy) begin
-      insert_phase <= ~insert_phase;
-      if (~insert_phase) begin
-        swap_due <= cand_valid & cand_wins;
-      end else begin
-        insert_step <= insert_step + 2'd1;
-        if (insert_step == 2'd3) begin
-          insert_busy <= 1'b0;
-        end
+      insert_step <= insert_step + 2'd1;
+      if (insert_step == 2'd3) begin
+        insert_busy <= 1'b0;
       end
       if (cand_swap) begin
         cand_valid <= entry_valid;
       end
+      cand_swapped <= cand_swap;
     end
   end
 
@@ -432,6 +445,14 @@ module srp_peak_search (
       cand_index <= entry_index;
     end
   end
+
+  // The compare made ahead holds only if the walk is over when the next candidate loads.
+  /* verilator lint_off SYNCASYNCNET */
+  walk_over_before_load: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(cand_load && insert_busy)
+  );
+  /* verilator lint_on SYNCASYNCNET */
 
   for (genvar r = 0; r < 4; r++) begin : g_list
     always_ff @(posedge clk or negedge rst_n) begin
