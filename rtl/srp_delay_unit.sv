@@ -1,8 +1,8 @@
 // The delay unit computes every lane's start and step phasors, one pair ahead of the
-// broadcast. Before a batch we rotate out each lane's elevation and azimuth and multiply them
-// into the unit vector, and for every pair we project the microphone difference onto it and
-// rotate out the start and step phasors. One pipelined rotation CORDIC and one pipelined
-// multiplier serve all of this, and the phasors leave over the shared bus.
+// broadcast. At the first pair of a batch we rotate out each lane's elevation and azimuth and
+// multiply them into the unit vector, and for every pair we project the microphone
+// difference onto it and rotate out the start and step phasors. One pipelined rotation CORDIC
+// and one two-stage multiplier serve all of this, and the phasors leave over the shared bus.
 
 module srp_delay_unit #(
   parameter int LANES = 4
@@ -68,7 +68,7 @@ module srp_delay_unit #(
   } rotation_t;
 
   // Iterations first to first + count - 1 of the rotation CORDIC. The outputs stay within
-  // +-16388, so x and y fit 16 bits and the 18-bit wrap never happens.
+  // +-16388, so x and y fit 16 bits and the specification's 18 bits never wrap.
   function automatic rotation_t rotate(rotation_t value, int first, int count);
     rotation_t          result;
     logic signed [15:0] x_shifted;
@@ -124,29 +124,31 @@ module srp_delay_unit #(
       mic_j <= 3'd1;
       issue_count <= '0;
     end else if (pass_start) begin
-      state <= ANGLE;
+      state <= WAIT;
       fine_pass <= pass_fine;
       batch_base <= '0;
       pair_index <= '0;
       mic_i <= '0;
       mic_j <= 3'd1;
-      issue_count <= '0;
     end else begin
       if ((state == ANGLE || state == PAIR) && issuing) begin
         issue_count <= issue_count + 4'd1;
       end
 
       case (state)
-        // The unit vectors of a batch are ready before its first pair is asked for, because
-        // the angle phase starts as soon as the batch before has sent its last pair.
-        ANGLE: begin
-          if (angles_done) begin
-            state <= WAIT;
+        WAIT: begin
+          if (next_free) begin
+            if (pair_index == 5'd0) begin
+              state <= ANGLE;
+            end else begin
+              state <= PAIR;
+            end
+            issue_count <= '0;
           end
         end
 
-        WAIT: begin
-          if (next_free) begin
+        ANGLE: begin
+          if (angles_done) begin
             state <= PAIR;
             issue_count <= '0;
           end
@@ -168,11 +170,8 @@ module srp_delay_unit #(
               mic_i <= '0;
               mic_j <= 3'd1;
               batch_base <= batch_base + LANE_COUNT;
-              issue_count <= '0;
               if (batch_base + LANE_COUNT >= direction_count) begin
                 state <= IDLE;
-              end else begin
-                state <= ANGLE;
               end
             end else begin
               pair_index <= pair_index + 5'd1;
@@ -281,9 +280,8 @@ module srp_delay_unit #(
     end
   end
 
-  // rotation CORDIC, one iteration per stage
-  // Iterations 0 and 1 share the first stage because their x and y only depend on the
-  // quadrant and bit 13 of the angle. Iteration 13 runs in front of the output registers.
+  // rotation CORDIC, two iterations per stage
+  // z shrinks with every iteration, so each stage keeps only the bits its range needs.
   rotation_t rotation_start;
 
   always_comb begin
@@ -308,50 +306,45 @@ module srp_delay_unit #(
     rotation_start.z = {2'b00, rotation_angle[13:0]};
   end
 
-  localparam int STAGES = 12;
-  localparam int LAST = STAGES - 1;
+  logic               stage_valid [6];
+  logic [1:0]         stage_job [6];
+  logic [2:0]         stage_lane [6];
+  logic signed [15:0] stage_x [6];
+  logic signed [15:0] stage_y [6];
+  logic signed [12:0] stage1_z;
+  logic signed [10:0] stage2_z;
+  logic signed [8:0]  stage3_z;
+  logic signed [6:0]  stage4_z;
+  logic signed [4:0]  stage5_z;
+  logic signed [2:0]  stage6_z;
 
-  logic               stage_valid [STAGES];
-  logic [1:0]         stage_job [STAGES];
-  logic [2:0]         stage_lane [STAGES];
-  logic signed [15:0] stage_x [STAGES];
-  logic signed [15:0] stage_y [STAGES];
-  logic signed [13:0] stage_z [STAGES];
+  rotation_t stage1_next;
+  rotation_t stage2_next;
+  rotation_t stage3_next;
+  rotation_t stage4_next;
+  rotation_t stage5_next;
+  rotation_t stage6_next;
 
   /* verilator lint_off UNUSEDSIGNAL */
   rotation_t rotation_end;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // z shrinks with every iteration. After iteration k + 1 it fits 14 - k bits, so we keep
-  // only those and sign-extend, and synthesis merges the copies of the sign.
-  for (genvar k = 0; k < STAGES; k++) begin : gen_rotation
-    /* verilator lint_off UNUSEDSIGNAL */
-    rotation_t value;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    if (k == 0) begin : gen_first
-      assign value = rotate(rotation_start, 0, 2);
-    end else begin : gen_next
-      assign value = rotate({stage_x[k - 1], stage_y[k - 1], 16'(stage_z[k - 1])}, k + 1, 1);
-    end
-
-    always_ff @(posedge clk) begin
-      stage_x[k] <= value.x;
-      stage_y[k] <= value.y;
-      stage_z[k] <= 14'(signed'(value.z[13 - k:0]));
-    end
-  end
-
-  assign rotation_end = rotate({stage_x[LAST], stage_y[LAST], 16'(stage_z[LAST])}, 13, 1);
+  assign stage1_next = rotate(rotation_start, 0, 3);
+  assign stage2_next = rotate({stage_x[0], stage_y[0], 16'(stage1_z)}, 3, 2);
+  assign stage3_next = rotate({stage_x[1], stage_y[1], 16'(stage2_z)}, 5, 2);
+  assign stage4_next = rotate({stage_x[2], stage_y[2], 16'(stage3_z)}, 7, 2);
+  assign stage5_next = rotate({stage_x[3], stage_y[3], 16'(stage4_z)}, 9, 2);
+  assign stage6_next = rotate({stage_x[4], stage_y[4], 16'(stage5_z)}, 11, 2);
+  assign rotation_end = rotate({stage_x[5], stage_y[5], 16'(stage6_z)}, 13, 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < STAGES; k++) begin
+      for (int k = 0; k < 6; k++) begin
         stage_valid[k] <= 1'b0;
       end
     end else begin
       stage_valid[0] <= rotation_valid;
-      for (int k = 1; k < STAGES; k++) begin
+      for (int k = 1; k < 6; k++) begin
         stage_valid[k] <= stage_valid[k - 1];
       end
     end
@@ -360,10 +353,34 @@ module srp_delay_unit #(
   always_ff @(posedge clk) begin
     stage_job[0] <= rotation_job;
     stage_lane[0] <= rotation_lane;
-    for (int k = 1; k < STAGES; k++) begin
+    for (int k = 1; k < 6; k++) begin
       stage_job[k] <= stage_job[k - 1];
       stage_lane[k] <= stage_lane[k - 1];
     end
+
+    stage_x[0] <= stage1_next.x;
+    stage_y[0] <= stage1_next.y;
+    stage1_z <= stage1_next.z[12:0];
+
+    stage_x[1] <= stage2_next.x;
+    stage_y[1] <= stage2_next.y;
+    stage2_z <= stage2_next.z[10:0];
+
+    stage_x[2] <= stage3_next.x;
+    stage_y[2] <= stage3_next.y;
+    stage3_z <= stage3_next.z[8:0];
+
+    stage_x[3] <= stage4_next.x;
+    stage_y[3] <= stage4_next.y;
+    stage4_z <= stage4_next.z[6:0];
+
+    stage_x[4] <= stage5_next.x;
+    stage_y[4] <= stage5_next.y;
+    stage5_z <= stage5_next.z[4:0];
+
+    stage_x[5] <= stage6_next.x;
+    stage_y[5] <= stage6_next.y;
+    stage6_z <= stage6_next.z[2:0];
   end
 
   // phasor bus
@@ -371,7 +388,7 @@ module srp_delay_unit #(
   logic [11:0] rounded_x;
   logic [11:0] rounded_y;
 
-  assign word_out = stage_valid[LAST] && !stage_job[LAST][1];
+  assign word_out = stage_valid[5] && !stage_job[5][1];
   // (v + 8) >>> 4 is bits 15:4 plus bit 3
   assign rounded_x = rotation_end.x[15:4] + 12'(rotation_end.x[3]);
   assign rounded_y = rotation_end.y[15:4] + 12'(rotation_end.y[3]);
@@ -386,8 +403,8 @@ module srp_delay_unit #(
     end else begin
       phasor_valid <= word_out;
       if (word_out) begin
-        phasor_lane <= stage_lane[LAST];
-        phasor_step <= stage_job[LAST] == JOB_STEP;
+        phasor_lane <= stage_lane[5];
+        phasor_step <= stage_job[5] == JOB_STEP;
         words_sent <= pair_done ? 4'd0 : words_sent + 4'd1;
       end
       if (pass_start) begin
@@ -412,16 +429,16 @@ module srp_delay_unit #(
     if (!rst_n) begin
       uy_pending <= 1'b0;
     end else begin
-      uy_pending <= stage_valid[LAST] && stage_job[LAST] == JOB_PHI;
+      uy_pending <= stage_valid[5] && stage_job[5] == JOB_PHI;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[LAST] && stage_job[LAST] == JOB_THETA) begin
+    if (stage_valid[5] && stage_job[5] == JOB_THETA) begin
       sine_theta <= rotation_end.y;
     end
     sine_phi <= rotation_end.y;
-    uy_lane <= stage_lane[LAST];
+    uy_lane <= stage_lane[5];
   end
 
   // unit vectors of the batch and microphone differences of the pair
@@ -473,7 +490,7 @@ module srp_delay_unit #(
   logic               unit_start;
   logic               pair_issue;
 
-  assign unit_start = stage_valid[LAST] && stage_job[LAST] == JOB_PHI;
+  assign unit_start = stage_valid[5] && stage_job[5] == JOB_PHI;
   assign pair_issue = state == PAIR && issuing;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -487,7 +504,7 @@ module srp_delay_unit #(
   always_ff @(posedge clk) begin
     if (unit_start) begin
       operand_job <= PRODUCT_UX;
-      operand_lane <= stage_lane[LAST];
+      operand_lane <= stage_lane[5];
       operand_a <= 17'(sine_theta);
       operand_b <= rotation_end.x;
     end else if (uy_pending) begin
