@@ -163,9 +163,9 @@ signoff:
 lanes:
 	scripts/lanes_check.sh 3 5 6
 
-# REF names the reference commit of the phasor loop
+# REF names the reference commit, by default the first passing RTL
 lockstep:
-	scripts/lockstep.sh $(or $(REF),c8d0b30) $(or $(ROUND),current)
+	scripts/lockstep.sh $(or $(REF),ef742d0) $(or $(ROUND),current)
 
 # The RTL checks and the layout run side by side, each with its own sign-off folder.
 .PHONY: ci-rtl ci-layout
