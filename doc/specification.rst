@@ -260,6 +260,14 @@ pair ahead and needs at most 60 cycles a pair. Results leave the lanes within ``
 cycles of a batch end, long before the next batch ends, so the peak search never holds the
 broadcast. The fine pass waits for the scan, and a frame waits for report space.
 
+The report timing is that of the first passing RTL (commit ef742d0), and every later RTL
+must match it on every output in every cycle of the workload run (``make lockstep``). Two
+latencies set it. The delay unit sends the last phasor of a pass's first pair 37 cycles
+after ``pass_start`` at three lanes (49 at six), through its six-stage rotation CORDIC
+twice. The peak search sorts each candidate into its top-4 list one entry a cycle, with the
+power compare made a cycle ahead, so ``peaks_valid`` rises 6 cycles after the last
+candidate is loaded.
+
 Units and connections
 ---------------------
 
@@ -571,10 +579,11 @@ final peak search). It counted 79,699 cells at four lanes: 36,039 outside the la
 10,900 in each lane. Three lanes (about 68,800) come nearest the planned 37,000, so ``LANES``
 is 3. The count is about twice the plan's because synthesis builds every adder from NAND and
 XOR gates for speed at the slow corner, while the standard-cell area (0.48 mm2 with four
-lanes) is close to the plan's 0.45 mm2. Three lanes need 926,940 cycles a frame in the
+lanes) is close to the plan's 0.45 mm2. Three lanes need 926,917 cycles a frame in the
 testbench's workload run, 77% of the frame period.
 
-Synthesis of the current RTL (``LANES`` = 3, phasor loop round 1) gives these counts:
+Synthesis of the current RTL (``LANES`` = 3, phasor loop round 1, placement run 5) gives
+these counts:
 
 .. list-table::
    :header-rows: 1
@@ -582,15 +591,15 @@ Synthesis of the current RTL (``LANES`` = 3, phasor loop round 1) gives these co
    * - module
      - cells
    * - ``srp_lane`` (three)
-     - 24,078
+     - 24,142
    * - ``srp_delay_unit``
-     - 11,515
+     - 11,983
    * - ``srp_intake``
      - 9,401
    * - ``srp_pair_builder``
-     - 3,727
+     - 3,788
    * - ``srp_peak_search``
-     - 3,600
+     - 3,906
    * - ``srp_regs``
      - 3,011
    * - ``srp_talker``
@@ -600,13 +609,13 @@ Synthesis of the current RTL (``LANES`` = 3, phasor loop round 1) gives these co
    * - memory wrappers
      - 940
    * - ``srp_report``
-     - 543
+     - 530
    * - ``srp_reg_port``
      - 326
    * - frame control, synchronizers, clock gates and top
-     - 159
+     - 149
    * - total, with the eight macros
-     - 59,734
+     - 60,620
 
 Floorplan
 ---------

@@ -121,3 +121,13 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - not run
      - 59,691 cells (base 59,734), 4,857 flops (base 4,855)
      - eco_rtl.rst
+   * - placement 5
+     - 5dd2830 (report timing of ef742d0), ``LANES`` = 3
+     - detailed placement
+     - +2.585
+     - 0
+     - +0.139
+     - not routed
+     - not run
+     - 2,484,327 um2, 47%
+     - place_run5.rst

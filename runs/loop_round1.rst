@@ -35,19 +35,41 @@ Verilator assertions enabled.
 Lockstep and bench
 ------------------
 
-The reference is commit c8d0b30, the first RTL that passes the bench with every unit
-complete. The first passing commit, ef742d0, gives the same report words, but its peak
-search inserted a candidate in one cycle, which was split into a compare cycle and an insert
-cycle for timing. Its report of frame 1 therefore comes at another cycle, and a lockstep
-run of c8d0b30 against ef742d0 shows 72 mismatched cycles, all in the timing of that report.
-
-
-``scripts/lockstep.sh c8d0b30 round1`` compared every top-level output in every cycle of the
-sustained workload::
+The reference is the first passing RTL, commit ef742d0. When round 1 was made, the
+comparison ran against the RTL just before it (commit c8d0b30), which passed::
 
     LOCKSTEP PASS core_cycles 1389285 report_words 10
 
-A copy of the same run with a wrong sign correction in the lane (12'h559) failed with eight
+Against ef742d0 round 1 misses, and not because of the loop. It inherits two timing changes
+of the units made before it: a CORDIC of twelve one-iteration stages in the delay unit, which
+delays the first phasors of every pass by 12 cycles, and a compare cycle plus a swap cycle
+per entry in the peak search's insertion, which delays ``peaks_valid`` by 4 cycles after
+every scan. That makes 28 cycles a frame, and the later frame carries the earlier one's delay.
+Putting c8d0b30's delay unit alone into ef742d0 gives 64 mismatches, and its peak search
+alone 31. Placement run 5 restores both latencies, and the final RTL passes.
+
+``scripts/lockstep.sh ef742d0`` on the workload at ``LANES`` = 3, each commit's ``rtl/`` in
+a scratch checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - RTL commit
+     - against ef742d0
+   * - round 1
+     - 2efba50
+     - 71 mismatches over core_cycles 1,855,179 (43 clk_core and 28 clk_reg samples), all on
+       ``rpt_valid`` and ``rpt_data``: the first report comes 28 cycles late and the second
+       56 cycles late
+   * - round 1, frozen
+     - 953b65b
+     - the same 71 mismatches (only the ``LANES`` default changed)
+   * - final RTL
+     - 5dd2830
+     - pass, core_cycles 1,855,123, report_words 10
+
+A copy of the round 1 run with a wrong sign correction in the lane (12'h559) failed with eight
 mismatches, so the comparison does see the lane. The bench (sign-off stages lock, design and
 bench) passed 16 of 16 items with ``bench_frame_cycles`` at 694,000. The LANES 3, 5 and 6
 test-grid cases passed as well.
