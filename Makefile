@@ -151,7 +151,7 @@ signoff:
 	start=$$(date +%s); status=0; \
 	$(MAKE) flow views || status=1; \
 	flow_done=$$(date +%s); \
-	signoff run signoff/srp.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/srp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff_done=$$(date +%s); \
 	$(MAKE) own-checks || status=1; \
 	end=$$(date +%s); \

@@ -62,10 +62,10 @@ if {[llength $plan] || $chain || $antenna_nets} {
 }
 
 # antennas on the last route
-# Each full route leaves about 15 nets over the ratio. Diodes now go on those nets and the
-# router, which reads its own wires back, routes only what changed (on route run 1's database 38 nets
-# fell to 2 and then 0 in two rounds of about 10 minutes). Wires that extraction has touched can't be read back
-# (DRT-1010), so this comes before any extraction of the last route.
+# Each full route leaves about 15 nets over the ratio. Diodes now go on those nets, and the
+# router reads its own wires back and routes only what changed. On route run 1's database 38
+# nets fell to 2 and then 0 in two rounds of about 10 minutes. Wires that extraction has
+# touched can't be read back (DRT-1010), so this comes before any extraction of the last route.
 for {set round 1} {$round <= 3} {incr round} {
   set antenna_nets [check_antennas]
   puts "droute: antenna round $round, $antenna_nets nets over the antenna ratio"

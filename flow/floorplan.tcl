@@ -94,19 +94,6 @@ proc macro_height {inst} {
   return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# The canyon between the pair-bank rows holds the lanes, so its height follows their number.
-set lanes {}
-foreach inst [$block getInsts] {
-  if {[regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
-    dict set lanes $index 1
-  }
-}
-set lane_count [dict size $lanes]
-if {$lane_count < 3 || $lane_count > 6} {
-  error "floorplan: found $lane_count lanes, expected 3 to 6"
-}
-set canyon [expr {120.0 + 32.5 * $lane_count}]
-
 set halo 20.0
 # Beyond the halo, a stand-off strip must keep rows of 14 um or more, or the tapcell pass
 # leaves them without taps while tie cells for the port-1 pins still land there.
@@ -164,20 +151,22 @@ set coarse_x [expr {$core_x1 - $standoff - $coarse_width}]
 set fine_x [expr {$core_x1 - $standoff - $fine_width}]
 
 # pair-bank quad
-# Banks 0 and 1 face the canyon with their data edge (south in R0), banks 2 and 3 are
-# mirrored to face it from below. The tied port-1 pins of the top row face the core edge.
+# All four banks stand in R0, data edge south. The lanes sit south of the quad, where the
+# lower banks' data edges face them, and the upper banks' data edges face a channel as wide
+# as the stacks' channels. Route run 3 left a 217 um canyon between the rows empty, and lanes
+# placed into it missed setup inside the lanes by up to 14.6 ns.
 set pair_height [macro_height $macro(pair0)]
 set top_row_y [expr {$core_y1 - $standoff - $pair_height}]
 put_macro $macro(pair0) $pair_left_x $top_row_y R0
 put_macro $macro(pair1) $pair_right_x $top_row_y R0
 set top_row_y [expr {[lindex [$macro(pair0) getLocation] 1] / double($dbu)}]
-set bottom_row_y [expr {$top_row_y - $canyon - $pair_height}]
-put_macro $macro(pair2) $pair_left_x $bottom_row_y MX
-put_macro $macro(pair3) $pair_right_x $bottom_row_y MX
+set bottom_row_y [expr {$top_row_y - $data_channel - $pair_height}]
+put_macro $macro(pair2) $pair_left_x $bottom_row_y R0
+put_macro $macro(pair3) $pair_right_x $bottom_row_y R0
 
 # phase banks
 # Mirrored in y, so that the control pins face the logic and the tied port-1 pins face the
-# west edge. Both data edges face south, the upper one into a channel at the canyon's mouth.
+# west edge. Both data edges face south, the upper one into the channel between them.
 set phase_height [macro_height $macro(phase0)]
 put_macro $macro(phase0) $phase_x [expr {$core_y1 - $standoff - $phase_height}] MY ceil
 set phase_y [expr {[lindex [$macro(phase0) getLocation] 1] / double($dbu)}]

@@ -191,7 +191,7 @@ foreach inst $macros {
 }
 
 # orientations of the pair-bank quad
-foreach {pattern orientation} {u_pair_bank0/u_sram R0 u_pair_bank1/u_sram R0 u_pair_bank2/u_sram MX u_pair_bank3/u_sram MX} {
+foreach {pattern orientation} {u_pair_bank0/u_sram R0 u_pair_bank1/u_sram R0 u_pair_bank2/u_sram R0 u_pair_bank3/u_sram R0} {
   set found 0
   foreach inst $macros {
     if {[string match *$pattern [$inst getName]]} {
