@@ -629,21 +629,34 @@ side south. With 386,746 um2 of cells and 2,019,951 um2 of macros, the core is 2
 RTL freeze
 ----------
 
-The RTL is frozen at its content of commit 953b65b (``LANES`` = 3, phasor loop round 1),
-unchanged since then, and the freeze is declared with the first whole sign-off run of the
-routed layout. The die outline above, 2942.16 um by 1852.32 um, is the one that the 45% rule
-gives at 1.6:1 for this RTL, so a die-area goal of 5,449,823 um2 can join the limits. Later
-changes to the function come as the ECO on the frozen layout.
+The outline was fixed at the first RTL freeze (content of commit 953b65b), and the limits
+hold it with a die-area goal of 5,395,000 to 5,480,000 um2 and an aspect of 1.55 to 1.65. The
+floorplan stage sets the core at 6,352 sites by 673 rows, whatever the netlist, and reports
+the starting utilization that results.
 
-The pair banks form a quad at the north centre. Banks 0 and 1 (R0) face a canyon with their
-data edges, and banks 2 and 3 (MX) face it from below. The canyon height is
-120 um + 32.5 um per lane (217.5 um for three lanes) and the gap between the quad's columns
-is 80 um. The phase banks stand at the west edge (MY, port-1 pins towards the edge) and the
-power banks at the east edge, each stack with a channel of two halos plus 60 um of rows
-between its banks, so that every data edge faces rows. Every macro has a 20 um halo, and
-a macro whose port-1 pins face the core boundary stands 40 um from it, which leaves rows of
-20 um beyond the halo for taps and tie cells. Soft blockages keep global placement out of
-the quad's gap and the stand-off strips.
+The RTL changed once after that freeze, because the lockstep comparison with the first
+passing RTL (ef742d0) failed on the report timing. The peak search's insert and the delay
+unit's CORDIC were restored to that RTL's cycle timing (commits dba4bbf and e11b8e1), and the
+RTL is frozen again at the content of e11b8e1. Later changes to the function come as the ECO
+on the frozen layout.
+
+The pair banks form a quad at the north centre, all four in R0 with their data edges south.
+The lanes sit south of the quad, where the lower banks' data edges face them and the pair
+builder and the correlator's read registers lie between. The upper banks' data edges face a
+channel between the two rows, two halos plus 60 um of rows (100 um), like the channels of the
+stacks, and the gap between the quad's columns is 80 um. The phase banks stand at the west
+edge (MY, port-1 pins towards the edge) and the power banks at the east edge, each stack with
+a channel of two halos plus 60 um of rows between its banks, so that every data edge faces
+rows. Every macro has a 20 um halo, and a macro whose port-1 pins face the core boundary stands
+40 um from it, which leaves rows of 20 um beyond the halo for taps and tie cells. Soft
+blockages keep global placement out of the quad's gap and the stand-off strips.
+
+An earlier plan had a canyon of 217.5 um between the bank rows for the lanes. The placer never
+used it, and lanes forced into it (each mapped into a third of the canyon after global
+placement) missed setup inside the lanes by up to 14.6 ns after the clock tree, because three
+lanes of about 52,000 um2 each do not fit 185 um of rows at the density that their own paths
+need. The canyon was therefore closed to a data channel, and its 117 um went to the rows
+south of the quad.
 
 All pins are on the south edge on met2 at a 3.68 um pitch, in this order from west to east:
 ``spec_data[0]`` to ``spec_data[31]``, ``spec_bin[0]`` to ``spec_bin[7]``, ``spec_mic[0]`` to
