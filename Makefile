@@ -81,7 +81,7 @@ flow: gds report
 
 # hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
 views: gds extract
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$$corner.log || exit 1; \
 	done
 	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final_*.spef constraints/srp_func.sdc constraints/srp_shift.sdc $(BUILD_DIR)/views/
@@ -145,7 +145,8 @@ own-checks:
 	exit $$status
 
 # Every stage from the checkout to GDS, the hand-off views, the sign-off command and the own
-# checks, with the wall time of each part in build/signoff_time.txt
+# checks, for the base revision and then revision B, with the wall time of each part in
+# build/signoff_time.txt
 signoff:
 	mkdir -p build
 	start=$$(date +%s); status=0; \
@@ -154,9 +155,13 @@ signoff:
 	signoff run signoff/srp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff_done=$$(date +%s); \
 	$(MAKE) own-checks || status=1; \
+	base_done=$$(date +%s); \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	end=$$(date +%s); \
-	printf 'flow %d s\nsignoff %d s\nown checks %d s\ntotal %d s\nstatus %d\n' \
-	  $$((flow_done - start)) $$((signoff_done - flow_done)) $$((end - signoff_done)) $$((end - start)) $$status \
+	printf 'flow %d s\nsignoff %d s\nown checks %d s\nrevision B %d s\ntotal %d s\nstatus %d\n' \
+	  $$((flow_done - start)) $$((signoff_done - flow_done)) $$((base_done - signoff_done)) $$((end - base_done)) \
+	  $$((end - start)) $$status \
 	  | tee build/signoff_time.txt; \
 	exit $$status
 

@@ -3,7 +3,7 @@
 ECO_DIR := $(CURDIR)/build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPY := design.json rtl tb tests model scripts signoff doc flow constraints
+ECO_COPY := Makefile design.json eco rtl tb tests model scripts signoff doc flow constraints views runs
 
 .PHONY: eco-rtl eco-synth eco-cases eco-case-run eco-lockstep
 
@@ -55,7 +55,7 @@ eco-lockstep: eco-rtl
 # revision B layout: the ECO stage on the base revision's final database, then the base
 # revision's final, extraction, GDS and report stages in the ECO's own build folder
 ECO_BUILD := $(ECO_DIR)/flow
-.PHONY: eco-layout eco-report eco-signoff
+.PHONY: eco-layout eco-report eco-views eco-signoff eco-macros eco-own-checks
 
 eco-layout: final eco-synth
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
@@ -72,7 +72,30 @@ eco-report: eco-layout
 	    | tee $(ECO_BUILD)/logs/report_$${mode}_$$corner.log || exit 1; \
 	done; done
 
+eco-views: eco-layout
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/views.tcl > $(ECO_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final_*.spef constraints/srp_func.sdc constraints/srp_shift.sdc $(ECO_BUILD)/views/
+
 # The patched copy is a project tree of its own, whose build folder is the ECO's.
-eco-signoff: eco-layout
+eco-signoff: eco-views
 	ln -sfn $(ECO_DIR) $(ECO_SRC)/build
-	cd $(ECO_SRC) && signoff run signoff/srp.toml -D variant=eco -j $(SIGNOFF_CORES)
+	cd $(ECO_SRC) && signoff run signoff/srp.toml -D variant=eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# the own checks on revision B, run in the patched copy, and the macro comparison
+eco-own-checks:
+	ln -sfn $(ECO_DIR) $(ECO_SRC)/build
+	status=0; \
+	(cd $(ECO_SRC) && $(MAKE) own-checks BUILD_DIR=$(ECO_BUILD)) || status=1; \
+	$(MAKE) eco-macros || status=1; \
+	exit $$status
+
+# Every macro of revision B keeps the base revision's master, place, orientation and status.
+eco-macros:
+	mkdir -p $(ECO_BUILD)/logs
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/macro_places.tcl | grep '^macro ' > $(ECO_BUILD)/logs/macros_base.txt
+	CHECK_DB=$(ECO_BUILD)/6_final.odb $(OPENROAD) scripts/macro_places.tcl | grep '^macro ' > $(ECO_BUILD)/logs/macros_eco.txt
+	test $$(wc -l < $(ECO_BUILD)/logs/macros_base.txt) -eq 8
+	diff $(ECO_BUILD)/logs/macros_base.txt $(ECO_BUILD)/logs/macros_eco.txt
+	@echo "ECO MACROS PASS: 8 macros unchanged"

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set corner $::env(VIEW_CORNER)
-set extraction [dict get {slow max fast min} $corner]
+set extraction [dict get {slow max typical nom fast min} $corner]
 set views $build_dir/views
 file mkdir $views
 
