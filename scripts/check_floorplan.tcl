@@ -28,7 +28,7 @@ set die [$block getDieArea]
 set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 lassign $core_box core_x0 core_y0 core_x1 core_y1
 set halo 20.0
-set standoff 30.0
+set standoff 40.0
 set data_rows 60.0
 
 set macros {}
