@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviews that worked concrete cases through it.
 Each row gives the failing case, its severity, the fix now in the specification, and the test
-or run that covers it. The second table holds cases found by a later reading of the plan.
+or run that covers it. The second table holds cases found by a later reading of the plan,
+and the third the reading of the revision B ECO plan.
 "Open" in the last column means that the covering test or run has not passed yet.
 
 First review
@@ -157,3 +158,134 @@ Second reading
      - Any write to a shadowed register cancels a pending apply; a load that meets a write in
        one cycle takes the old values.
      - Bench run ``config``.
+
+Revision B
+----------
+
+This reading covers the specification's section "Revision B", the interface's section "Low
+cut", ``eco/low_cut.patch`` and ``flow/eco.tcl``. Figures marked as a trial come from the ECO
+script's queries and cell placement on route run 3's final database, with parasitics
+estimated from placement. The trial stopped at detailed routing, because that database was
+saved after extraction (DRT-1010), so nothing here rests on a routed ECO. Rows of severity
+"none" are hazards that were worked through and found handled, with the reason in place of
+a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO1
+     - After the ECO route, any net over the antenna ratio starts ``repair_antennas`` while
+       every free site still holds decap or fill and no base cell is locked. On route run 3's
+       final database, which has 16 such nets, that repair stops with DPL-0036 because none of
+       its 30 diodes finds a site (DPL-0037 asks for the fill to be removed first), so the
+       script ends before ``save_stage``. The rounds also repair base nets, whose diodes count
+       against the 300 cells.
+     - serious
+     - Run the antenna rounds as the detailed-route stage does. Take the fill out, pad the
+       conb_1 cells, lock every base cell while the diodes are legalized, repair only nets
+       that the ECO changed, then ``place_fill`` (which keeps the fill_1 beside the ties),
+       ``check_placement`` and route.
+     - ECO sign-off run (antenna, placement, frozen, ``eco_cells``). Open.
+   * - ECO2
+     - The new gates hang on the register outputs and no buffer is added. In the trial,
+       ``cfg_low_cut`` runs 1,436 um from ``u_regs`` to the decode beside ``issue_bin``
+       (0.25 pF on an sdfrtp_1 whose limit is 0.12 pF, 3.26 ns slew), ``eco_term_cut`` reaches
+       the lane buffers over 762 um (0.14 pF on an and3_1 against 0.10 pF, 2.04 ns), and the
+       ``CONTROL`` decode beside ``grid`` pulls ``cross_addr``, ``cross_we``,
+       ``cross_wdata[2]`` and ``request_seen`` about 850 um from their registers
+       (``cross_addr[7]`` goes from 0.01 pF and 0.14 ns to 0.17 pF and 2.51 ns). 57 pins break
+       the 0.75 ns slew limit and 7 outputs their capacitance limit, none of them in the base
+       at the same estimate. Setup still holds (+4.94 ns through ``term_cut``).
+     - serious
+     - Take the write and load selects from the select nets of the existing enable muxes of
+       ``grid`` and ``cfg_grid``, tap the buffered copies of the crossing registers that already
+       reach ``u_regs``, buffer ``cfg_low_cut`` towards the lanes, and run ``repair_design`` on
+       the changed nets with the base's margins, counting its buffers in the 300 cells.
+     - ECO sign-off run (electrical). Open.
+   * - ECO3
+     - The patch changes no test. The sign-off bench of the patched copy fails its ``regs``
+       run (``CONTROL (0x01) reads 00000007, expected 00000003`` and three more), because the
+       testbench holds bit 2 reserved. No bench run sets ``LOW_CUT`` in a frame, so the
+       bench, gate-level simulation and mutants of revision B never see a power without
+       bins 4 to 7, a ``CONTROL`` write in mid-frame or an ``APPLY`` cancelled by one.
+     - serious
+     - eco/ carries a testbench patch with revision B's read-back of bit 2 and a ``low_cut``
+       run in ``design.json`` that plays both segments of the model's ``low_cut`` case,
+       with ``CONTROL`` writes in mid-frame with and without ``APPLY`` and one that cancels a
+       pending ``APPLY``.
+     - Sign-off bench of revision B (``--only bench`` in the patched copy): 13 of 14 runs
+       pass, ``regs`` fails. Open.
+   * - ECO4
+     - ``make signoff`` builds and judges the base revision only. No target runs
+       ``eco-signoff``, the scan shift simulation, the four-state reset simulation and the
+       clock, floorplan and scan checks never see revision B, and no LEF, Liberty or SDC
+       view of it is written. A broken chain splice would pass unnoticed.
+     - serious
+     - ``make signoff`` runs ``eco-signoff`` and the own checks on ``build/eco/flow``, and a
+       views target writes revision B's hand-off views.
+     - Open.
+   * - ECO5
+     - Bin window on the accumulate path, bins 4 to 7 of every pair, batch and pass.
+     - none
+     - The term register loads the term of the bin issued four cycles earlier, through a
+       fixed pipeline. ``issue_bin`` stops only at 0 (pass start and the
+       ``load_pending`` wait at a pair boundary) and wraps to 0 after the last pair, so it
+       stands at 4 to 7 exactly while the lanes form the terms of bin indices 0 to 3, in the
+       coarse and the fine pass alike. Terms formed during a wait are dropped by
+       ``term_valid``.
+     - ``make eco-case-run`` (segment 0 of the ``low_cut`` case passes, windows one bin early
+       or late fail). Later segments open (ECO3).
+   * - ECO6
+     - ``CONTROL`` writes in mid-frame, with and without ``APPLY``, and a write that cancels
+       a pending ``APPLY``.
+     - none
+     - A frame starts only with no frame in process and the correlator idle, so
+       ``cfg_low_cut`` is constant over both passes of a frame. The live bit follows every write, and the apply
+       rules are those of revision A, untouched by the ECO. A load that meets a write takes
+       the old live bit, as for ``grid``.
+     - Open (ECO3).
+   * - ECO7
+     - Gate-level logic of ``flow/eco.tcl`` against the patch, for ``low_cut``,
+       ``cfg_low_cut``, ``cross_rdata[2]`` and every ``term`` bit of the three lanes.
+     - none
+     - Each next state matches. The write select equals ``write`` with address 0x01 (a
+       write excludes a window read), the load is ``frame_start`` and ``apply``, the read
+       term implies ``perform``, which selects ``read_value``, so the OR is exact, and the
+       term gates are and2b (X = !A_N & B). Every pin function was checked against the kit's
+       Liberty. In the trial every register query finds its one instance, and each lane
+       its 21 term registers.
+     - Sign-off equivalence check of revision B. Open.
+   * - ECO8
+     - Hold of the two new flops on ``grid``'s clock leaf.
+     - none
+     - Trial at ff_n40C_1v95: functional hold into ``cfg_low_cut`` +0.57 ns, and in shift mode
+       +0.42 ns (``grid`` to ``low_cut``), +0.52 ns (to ``cfg_low_cut``) and +1.12 ns (to
+       ``threshold[12]``). The D inputs from ``cross_wdata`` are crossings without a hold
+       check.
+     - ECO sign-off run (hold, both modes). Open.
+   * - ECO9
+     - Scan chain length and order after the splice.
+     - none
+     - The chain through ``grid`` grows by 2 of about 680 flops, far inside the 10% between
+       chains 0 to 6. The order is ``grid``, ``low_cut``, ``cfg_low_cut``, then the old
+       successor (``threshold[12]`` in the trial), with one scan input on each net.
+     - Scan shift check and floorplan check on revision B. Open (ECO4).
+   * - ECO10
+     - Cell budget of 300 added or moved, fill included.
+     - none
+     - The trial adds 80 cells, removes 85 decap and fill cells and adds 77 fill cells, 157
+       added before diodes and the buffers of ECO2. No base cell moves in the script's own
+       placement, and no new cell lands beside a conb_1.
+     - ECO sign-off run, goal ``eco_cells``. Open.
+   * - ECO11
+     - Reset values of the live bit and the shadow.
+     - none
+     - Both flops are sdfrtp on ``grid``'s ``RESET_B`` net, the core reset, and reset to 0
+       as in the patch.
+     - Sign-off equivalence check (resets) of revision B. Open.
