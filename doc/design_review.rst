@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviews that worked concrete cases through it.
 Each row gives the failing case, its severity, the fix now in the specification, and the test
 or run that covers it. The second table holds cases found by a later reading of the plan,
-and the third the reading of the revision B ECO plan.
-"Open" in the last column means that the covering test or run has not passed yet.
+the third the reading of the revision B ECO plan, and the fourth the reading of the redrawn
+floorplan. "Open" in the last column means that the covering test or run has not passed yet.
 
 First review
 ------------
@@ -37,9 +37,10 @@ First review
      - serious
      - One shared 24-bit phasor bus with lane and start/step tag; canyon height derived from
        ``LANES`` before the floorplan.
-     - Global-route congestion of the gap and canyon at the chosen ``LANES``: no overflow at
-       three lanes (run records, global route of placement run 3), with the lanes placed south
-       of the quad; open again once they sit in the canyon.
+     - Global-route congestion of the gap at the chosen ``LANES``: no overflow at three lanes
+       in placement run 3 and in the global route of the redrawn floorplan. That floorplan has
+       no canyon and keeps the lanes and the phasor bus south of the quad, so the bus no
+       longer enters the gap (FP4).
    * - DR3
      - In a stack of two banks the upper bank's ``dout0`` faces the lower bank across two
        halos, 150 to 320 um of wire against a 27.6 fF limit; read data routed to the canyon
@@ -47,7 +48,9 @@ First review
      - serious
      - Orientation per instance so every data edge faces rows at least 60 um deep; a read
        register in a row along each bank's data pins, then the broadcast register.
-     - Floorplan check in CI; capacitance on ``dout0`` and SRAM read slack at sign-off. Open.
+     - Floorplan check in CI, which holds all four pair banks in R0 with 68 um of rows before
+       the upper banks' data edges in the redrawn floorplan; capacitance on ``dout0`` and SRAM
+       read slack at sign-off. Open. Nothing holds the read registers at their pins yet (FP1).
    * - DR4
      - ``reg_rdata`` launched by clk_core flops against a 10 ns clk_reg budget leaves about
        -3.3 ns, and an asynchronous declaration drops the budget.
@@ -289,3 +292,131 @@ a fix.
      - Both flops are sdfrtp on ``grid``'s ``RESET_B`` net, the core reset, and reset to 0
        as in the patch.
      - Sign-off equivalence check (resets) of revision B. Open.
+
+Redrawn floorplan
+-----------------
+
+The floorplan was redrawn without the canyon. All four pair banks stand in R0 with their
+data edges south, the upper banks' data edges face a channel of two halos and 60 um of rows,
+and the lanes sit south of the quad. The cases below were worked through that plan. Their
+figures come from a database of the redrawn floorplan built from the RTL of 953b65b, which
+has the same macros and pins, taken through placement, the clock tree and global routing
+(no overflow on met1 to met4, 12.78% of the resource). Track counts take met2 and met4
+across a row of macros and met1 and met3 along the channel, less the tracks under the met4
+straps and the met1 rails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FP1
+     - The read registers of the left-hand banks do not sit along their data pins. The
+       broadcast register and its multiplexer are placed under bank 3 (x about 1,710 um) and
+       pull them east, so bank 0's registers stand 447 to 772 um from their ``dout0`` pins and
+       bank 2's 287 to 711 um, behind 164 and 133 repair buffers (up to seven a bit). Banks 1
+       and 3 keep theirs within 338 um and two buffers. The chain takes about 2 ns of the half
+       cycle after the macro's falling-edge read (bank 0 slack +3.43 ns at placement, typical
+       SRAM view).
+     - minor
+     - The placement stage must put each wrapper's read registers in a row along its own
+       ``dout0`` pins and fix them before global placement, and the floorplan check must
+       measure the distance from each ``dout0`` pin to its register.
+     - Open. Sign-off capacitance on ``dout0`` and SRAM read slack see only the effect,
+       because repair buffers every long net.
+   * - FP2
+     - The core group is placed midway between the spectrum and register groups
+       (``clk_core`` at x = 797 um), while the clocked registers centre under the quad. After
+       the clock tree the register tree's root buffer stands at (1475, 685) um, about
+       1,360 um of port net (0.31 pF) from the pin, and the pin and its two loads see 0.79 to
+       0.80 ns of slew against 0.75 ns.
+     - minor
+     - The root clkbuf_16 must stand beside the ``clk_core`` pin, as section "Clock tree" of
+       the specification states, so that a buffer drives the long run. Moving the core group
+       east to just before ``reg_addr[0]``, which the frozen order allows, shortens the run
+       by about 400 um.
+     - Clock-tree report of the flow and the sign-off slew check on the redrawn floorplan.
+       Open.
+   * - FP3
+     - The floorplan check accepts a macro whose port-1 pins face the core edge from 30 um
+       on, while the specification sets 40 um. At 30 um the 20 um halo leaves 10 um rows,
+       which get no taps, and placement run 1 had 26 tie cells of port-1 pins more than 15 um
+       from a tap. The redrawn floorplan keeps 40.02 um at the west and east edges and
+       45.86 um at the north edge, so only the check falls short.
+     - minor
+     - The floorplan check must hold the stand-off at 40 um, the halo plus 20 um of rows.
+     - The tap rule of the early sign-off run in CI catches the tie cells. The check's own
+       limit is open.
+   * - FP4
+     - The upper banks' write data, address, read data and clocks reach the logic south of
+       the quad through the channel and then the 80 um gap or the side channels, because no
+       signal crosses a macro. Beside the lower row the gap has 174 met2 and 87 met4 tracks,
+       17 of them under its six straps, so 244 in all. The global route crosses it with 63 to
+       67 nets (at most 48 on met2 and 20 on met4), and the west and east openings with at
+       most 79 nets on 394 tracks and 81 on 1,017. Along the channel (428 tracks beside the rails)
+       the busiest cut carries 123 nets. Beside the upper row only SRAM clock nets cross.
+     - none
+     - None needed. The lanes and the delay unit sit south of the quad, so the shared phasor
+       bus stays below y = 483 um and the gap is at most 28% full.
+     - Global route of the redrawn floorplan at three lanes: no overflow.
+   * - FP5
+     - The channel must hold the upper banks' 66 read registers with their clock leaves, the
+       ties of the lower banks' north pins and repair buffers. Snapped to the row grid it is
+       108.4 um high with 68.4 um of rows beyond the halos, and the placed database puts
+       1,370 cells there (10,377 um2, 10.5% of its rows), 697 of them from the pair builder.
+       Every two macros stand at least two halos apart (gap 80.0 um, side channels 128.4 um).
+     - none
+     - None needed.
+     - Floorplan check in CI (rows before each data edge, halos), passing on the redrawn
+       placement.
+   * - FP6
+     - In R0 the lower banks' north edge, with two ``addr1`` pins tied low, ``clk1`` and the
+       open ``dout1``, faces the channel, and bank 2's ``csb1`` and five ``addr1`` ties on its
+       east edge lie in the gap. Each tie stands 21 to 22 um from its pin in the first row past
+       the halo, and every cell of the placed database lies within the tap distance.
+     - none
+     - None needed.
+     - Early sign-off run (placement, taps) on the redrawn placement: pass. Routing and LVS of
+       the ties at sign-off: open.
+   * - FP7
+     - The lower banks moved up about 117 um and turned from MX to R0. The met5 straps still
+       land on every macro's met4 supply bars, four met5 straps of each net cross the channel,
+       and 101 met4 strap pieces feed its rows. A met5 strap over the lower row crosses at most
+       four SRAMs (phase bank 1, banks 2 and 3, the fine power bank), about 0.74 mA at 5 mW
+       each over 15 straps. Even on top of the average 0.91 mA, a strap fed at both ends then
+       drops 5.4 mV, 0.30% of 1.8 V against 3%.
+     - none
+     - None needed.
+     - Supply check of the CI flow on the redrawn placement: pass. Static IR drop of a sign-off
+       run on this floorplan: open (route run 3 measured 0.20% on the old one).
+   * - FP8
+     - The outline stays at 2942.16 um by 1852.32 um (core 5,348,750 um2) although the RTL
+       changed after the first freeze. The frozen RTL's 382,651 um2 of cells (placement run 5)
+       and 2,019,951 um2 of macros give a starting utilization of 44.92%, against 45.00% for
+       the RTL of 953b65b, at an aspect of 1.596.
+     - none
+     - None needed.
+     - Report of the floorplan stage, the floorplan check (44.0% to 46.5% at global
+       placement) and the die-area goal of the limits.
+   * - FP9
+     - The redraw left the pins as they were, on the south edge on met2 in the frozen order.
+       The register port lies at x = 1,446 to 1,591 um under its group (1,217 to 1,497 um) even
+       with the lanes south of the quad. The medians of the intake and the report buffer lie
+       180 to 195 um to the side of their groups.
+     - none
+     - None needed, apart from the core group (FP2).
+     - Floorplan check in CI (south edge, frozen order, layer), passing on the redrawn
+       placement.
+   * - FP10
+     - The first plan kept the room for revision B in the canyon, and the redrawn plan names
+       none. Revision B adds about 70 gates next to the lanes' term flops and two flops in the
+       register file. In the placed database no 40 um square of the core is more than 60% full
+       (densest 59.8%), so free sites lie within 40 um of every cell, the lanes' term flops
+       included.
+     - none
+     - None needed.
+     - Revision B layout stage on a routed database of the redrawn floorplan. Open.
