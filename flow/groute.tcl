@@ -17,10 +17,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
-# repair with global-route parasitics
+# electrical repair
+# The repair reads placement parasitics. With global-route parasitics every repeater that it
+# inserts reruns the global router over the whole grid, and on the redrawn floorplan that
+# repair had not finished after 35 minutes. Timing repair below reads the global routes.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+estimate_parasitics -placement
 # Half the slew and capacitance limits: the antenna diodes that come after this repair load
 # the nets further, and a routed wire runs longer than its global route. With 20% margins
 # an SRAM data input reached 1.10 ns of slew behind eleven diodes (limit 0.75 ns), and an
