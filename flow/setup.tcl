@@ -43,7 +43,7 @@ proc read_corners {} {
 # One corner in a session, for final timing: with both loaded, a latency can mix them.
 proc read_one_corner {corner} {
   global cell_lib_dir kit_copies sram_macros
-  set cell_lib [dict get {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95} $corner]
+  set cell_lib [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]
   define_corners $corner
   read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$cell_lib.lib
   foreach macro $sram_macros {

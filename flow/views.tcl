@@ -8,7 +8,15 @@ set views $build_dir/views
 file mkdir $views
 
 # One corner a session: with both loaded, the fast model gets the slow clock-to-output.
-read_one_corner $corner
+if {$corner eq "typical"} {
+  define_corners typical
+  read_liberty -corner typical $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+  foreach macro $sram_macros {
+    read_liberty -corner typical $kit_copies/$macro.lib
+  }
+} else {
+  read_one_corner $corner
+}
 read_db $build_dir/6_final.odb
 exclude_cells
 read_spef $build_dir/6_final_$extraction.spef
