@@ -38,6 +38,12 @@ def make_config(grid, radius_mm, threshold, hold, rotation_degrees=0.0):
     return model.Config(grid, mic_x, mic_y, threshold, hold)
 
 
+def layout_config(grid, points_mm, threshold, hold):
+    mic_x = tuple(int(round(x / UNIT_MM)) for x, _ in points_mm)
+    mic_y = tuple(int(round(y / UNIT_MM)) for _, y in points_mm)
+    return model.Config(grid, mic_x, mic_y, threshold, hold)
+
+
 def apply_write(config):
     return (model.ADDRESS_CONTROL, model.control_value(config) | 2)
 
@@ -252,6 +258,28 @@ def case_ties():
     return case
 
 
+def case_wide():
+    # Arrays metres wide alias badly, which does not matter here. Their step phasors turn by
+    # up to half a turn a bin, so the lanes' Booth digits take all their patterns. Mics 0 and
+    # 1 of C stand 30 mm apart, which keeps a step of exactly 1024 in every lane.
+    config_a = make_config(1, 2000, 200, 2)
+    config_b = make_config(1, 3500, 200, 2, rotation_degrees=11.25)
+    config_c = layout_config(1, [(0, 0), (30, 0), (4800, 0), (-4500, 1200), (2500, 4600),
+                                 (-1800, -4900), (3900, -3700), (-4700, -3000)], 200, 2)
+    rng = np.random.default_rng(1011)
+    talkers = [(1.0, 40.0, 100.0), (0.6, 65.0, 280.0)]
+    frame_configs = [config_a, config_b, config_c]
+    samples = [talker_frame(rng, config, talkers) for config in frame_configs]
+    words = [w for frame in samples for w in model.frame_words(frame)]
+    writes = {f: model.config_writes(config) + [apply_write(config)]
+              for f, config in enumerate(frame_configs)}
+    segment = Segment(words, writes, frame_configs, [talkers] * 3, 3)
+    case = Case("wide", {"A": config_a, "B": config_b, "C": config_c}, [segment],
+                located=False)
+    case.checks.append(check_step_digits)
+    return case
+
+
 def case_backpressure():
     config = make_config(1, 60, 200, 2)
     rng = np.random.default_rng(1008)
@@ -285,6 +313,67 @@ def case_low_cut():
     case = Case("low_cut", {"A": cut, "B": plain}, [first, second], revision="B")
     case.checks.append(check_low_cut)
     return case
+
+# Booth digits of the lanes' step phasors
+
+# Digit j of a 12-bit step part is the bit pattern (b[2j+1], b[2j], b[2j-1]) with b[-1] = 0.
+# Direction d of a pass is scored by lane d mod LANES.
+DIGITS = 6
+LANE_COUNTS = (3, 4, 5, 6)
+
+
+def digit_patterns(values):
+    bits = (np.asarray(values, dtype=np.int64) & 0xFFF) << 1
+    return [(bits >> (2 * j)) & 7 for j in range(DIGITS)]
+
+
+def reachable_digit_patterns():
+    """(part, digit, pattern) of every step phasor that rnd4(rot(P)) can give."""
+    x, y = model.rot_array(np.arange(65536))
+    reachable = set()
+    for part, values in enumerate((x, y)):
+        for j, patterns in enumerate(digit_patterns(model._wrap_array((values + 8) >> 4, 12))):
+            reachable.update((part, j, int(p)) for p in np.unique(patterns))
+    return reachable
+
+
+def frame_digit_patterns(record, lanes):
+    """(lane, part, digit, pattern) of the step phasors of one frame's coarse and fine passes."""
+    config = record.config
+    shape = model.GRIDS[config.grid]
+    directions = [(c, None) for c in range(shape.coarse_count)]
+    lane = [c % lanes for c in range(shape.coarse_count)]
+    directions += [(c, o) for c, _ in record.result.peaks for o in range(shape.fine_count)]
+    lane += [f % lanes for f in range(len(record.result.peaks) * shape.fine_count)]
+    lane = np.array(lane)
+    theta, phi = model.direction_angle_arrays(config.grid, directions)
+    step_i, step_q = model.delay_phasor_arrays(config.mic_x, config.mic_y, theta, phi)[2:]
+    seen = set()
+    for part, values in enumerate((step_i, step_q)):
+        for j, patterns in enumerate(digit_patterns(values)):
+            for l in range(lanes):
+                seen.update((l, part, j, int(p)) for p in np.unique(patterns[lane == l]))
+    return seen
+
+
+def digit_frames(case, lanes):
+    """Number of frames of the case in which each (lane, part, digit, pattern) occurs."""
+    frames = {}
+    for segment in case.segments:
+        for record in segment.records:
+            for key in frame_digit_patterns(record, lanes):
+                frames[key] = frames.get(key, 0) + 1
+    return frames
+
+
+def digit_summary(case, reachable):
+    lines = []
+    for lanes in LANE_COUNTS:
+        frames = digit_frames(case, lanes)
+        total = lanes * len(reachable)
+        twice = sum(1 for key, count in frames.items() if count >= 2)
+        lines.append(f"{lanes} lanes {twice} of {total}")
+    return f"  step digit patterns in two or more frames: {', '.join(lines)}"
 
 
 # Self-checks
@@ -364,6 +453,18 @@ def check_fills(case):
                             f"{case.name} frame {record.number}: a fill updated a slot")
             previous = record.slots
     require(fills_seen > 0, f"{case.name}: no fill appeared")
+
+
+def check_step_digits(case):
+    reachable = reachable_digit_patterns()
+    for lanes in LANE_COUNTS:
+        frames = digit_frames(case, lanes)
+        missing = [(lane, part, j, pattern) for lane in range(lanes)
+                   for part, j, pattern in sorted(reachable)
+                   if frames.get((lane, part, j, pattern), 0) < 2]
+        require(not missing,
+                f"{case.name}: {len(missing)} step digit patterns at {lanes} lanes occur in fewer "
+                f"than two frames, first (lane, part, digit, pattern) {missing[0] if missing else ''}")
 
 
 def check_slot_released(case):
@@ -536,8 +637,9 @@ def main():
         builders = [case_low_cut]
     else:
         builders = [case_workload, case_talkers2, case_talkers4, case_fills, case_window,
-                    case_ties, case_config, case_malformed, case_backpressure]
+                    case_ties, case_config, case_malformed, case_backpressure, case_wide]
     misses = []
+    reachable = reachable_digit_patterns()
 
     try:
         check_intake_corners()
@@ -551,6 +653,7 @@ def main():
                 segment.words, segment.writes_before_frame, revision=case.revision)
         write_case(case)
         print(summary(case))
+        print(digit_summary(case, reachable))
 
         checks = [check_segment_counts] + case.checks
         if case.located:
