@@ -1005,13 +1005,16 @@ module srp_tb;
     end
   endtask
 
-  // window: the window case, then the ties case after a core reset, then a mirror frame
+  // window: the window case, then the ties case after a core reset, a mirror frame, and the
+  // wide case after another core reset
   task automatic test_window();
-    watchdog_cycles = 900_000;
+    watchdog_cycles = 1_300_000;
     window_case("window", WINDOW_FRAMES, 1);
     pulse_core_reset(RESET_MIN_NS);
     window_case("ties", 4, 3);
     mirror_powers();
+    pulse_core_reset(RESET_MIN_NS);
+    window_case("wide", 3, 3);
     $display("%0d window reads checked during frames, %0d of the first frame of a case not checkable (earlier contents)", window_checked, window_skipped);
   endtask
 
