@@ -870,6 +870,12 @@ module srp_tb;
     frame_cycles = report_end_cycles[1] - report_end_cycles[0];
     $display("FIGURE frame_cycles %0d", frame_cycles);
     check_segment_end("workload", 0, 2);
+
+    // full maps of the last frame through the window
+    load_maps("workload", 0, 2);
+    read_full_map(1);
+    $display("%0t: coarse and fine maps of frame 1 read through the window (%0d and %0d words)",
+             $realtime, coarse_words, fine_words);
   endtask
 
   // talkers: two and four talkers, pole row, fills
