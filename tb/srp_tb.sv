@@ -83,6 +83,7 @@ module srp_tb;
   string       test_name;
   int unsigned seed;
   int unsigned random_state;
+  int unsigned noise_state;
   int          errors;
   real         core_period;
   real         core_high;
@@ -204,6 +205,15 @@ module srp_tb;
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
     return random_state;
+  endfunction
+
+  // Reads drive reg_wdata from a generator of their own, so that the other draws of a run do
+  // not depend on how many reads it makes.
+  function automatic logic [31:0] noise_word();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 17);
+    noise_state = noise_state ^ (noise_state << 5);
+    return noise_state;
   endfunction
 
   function automatic int random_below(int limit);
@@ -537,7 +547,7 @@ module srp_tb;
               && $realtime - reg_release_time >= REG_SETTLE_NS;
     reg_addr = address;
     reg_we = write;
-    reg_wdata = data;
+    reg_wdata = write ? data : noise_word();
     reg_req = 1'b1;
 
     // acknowledge
@@ -1218,7 +1228,7 @@ module srp_tb;
     // A request whose core reset starts less than two clk_core cycles after the clk_reg edge
     // that takes it cannot have passed the core's request synchronizer, so it is performed
     // after the reset. The write must land, and the read must return and leave the reset
-    // value. The reads drive reg_wdata too, so that a read performed as a write shows.
+    // value. Reads drive random reg_wdata, so that a read performed as a write shows.
     for (int step = 0; step < 48; step++) begin
       logic write;
       logic [31:0] data;
@@ -1450,6 +1460,17 @@ module srp_tb;
     endcase
   endfunction
 
+  // register map as the reads with random reg_wdata in test_regs leave it
+  function automatic logic [31:0] register_value(logic [7:0] address);
+    case (address)
+      ADDRESS_ID: return ID_VALUE;
+      ADDRESS_CONTROL: return 32'h3;
+      ADDRESS_TRACK: return 32'h000A_1B3C;
+      ADDRESS_WINDOW_ADDR: return 32'h2C7;
+      default: return address >= ADDRESS_MIC0 && address < ADDRESS_MIC0 + 8'd8 ? 32'h9E37_79B9 * 32'(address - ADDRESS_MIC0 + 8'd1) : 32'h0;
+    endcase
+  endfunction
+
   task automatic test_regs();
     logic [31:0] patterns [0:3];
     logic [31:0] value;
@@ -1521,6 +1542,23 @@ module srp_tb;
     reg_expect(ADDRESS_WINDOW_ADDR, 32'h15, "WINDOW_ADDR after the unlisted writes");
     reg_expect(ADDRESS_MIC0 + 8'd3, 32'h0123_4567, "MIC_3 after the unlisted writes");
     reg_expect(ADDRESS_ID, ID_VALUE, "ID after the unlisted writes");
+
+    // reads ignore reg_wdata
+    // Every read drives random reg_wdata. APPLY is left pending, so a read that acts as a
+    // write to CONTROL, TRACK or a MIC also shows in CONTROL.
+    reg_write(ADDRESS_TRACK, 32'h000A_1B3C);
+    reg_write(ADDRESS_WINDOW_ADDR, 32'h2C7);
+    for (int mic = 0; mic < 8; mic++) reg_write(ADDRESS_MIC0 + 8'(mic), 32'h9E37_79B9 * 32'(mic + 1));
+    reg_write(ADDRESS_CONTROL, 32'h3);
+    for (int round = 0; round < 2; round++) begin
+      for (int address = 0; address < 256; address++) begin
+        if (address == int'(ADDRESS_WINDOW_DATA)) reg_read(ADDRESS_WINDOW_DATA, value);
+        else reg_expect(8'(address), register_value(8'(address)), "register read with random reg_wdata");
+      end
+    end
+    for (int address = 0; address < 32; address++)
+      if (register_mask(8'(address)) != 32'h0)
+        reg_expect(8'(address), register_value(8'(address)), "register after 512 reads with random reg_wdata");
 
     // a core reset clears the registers
     pulse_core_reset(RESET_MIN_NS);
@@ -1614,6 +1652,8 @@ module srp_tb;
     end
     random_state = (seed * 32'h9E37_79B9) ^ 32'h2545_F491;
     if (random_state == 0) random_state = 32'h1;
+    noise_state = (seed * 32'h85EB_CA6B) ^ 32'h6A09_E667;
+    if (noise_state == 0) noise_state = 32'h1;
     reg_phase = real'(random_below(20000)) / 1000.0;
     reg_edge_time = reg_phase - REG_PERIOD;
     $display("test %s, seed %0d, clk_core %.3f ns, clk_reg 20 ns from %.3f ns", test_name, seed, core_period, reg_phase);
