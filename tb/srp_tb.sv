@@ -154,6 +154,8 @@ module srp_tb;
 
   // Register port
   real         reg_ack_time;
+  real         reg_ack_edge;
+  real         reg_ack_fall_edge;
   int          reg_accesses;
   int          reg_latency_min;
   int          reg_latency_max;
@@ -560,6 +562,7 @@ module srp_tb;
         acknowledged = 1'b1;
         read_data = reg_rdata;
         reg_ack_time = $realtime;
+        reg_ack_edge = reg_edge_time;
       end else if (waited > REG_TIMEOUT) begin
         fail($sformatf("no reg_ack within %0d clk_reg cycles for %s of 0x%02h", REG_TIMEOUT, write ? "a write" : "a read", address));
         reg_req = 1'b0;
@@ -588,7 +591,11 @@ module srp_tb;
     waited = 0;
     forever begin
       wait_reg_sample();
-      if (reg_port_resets != resets_at_start || reg_ack === 1'b0) break;
+      if (reg_port_resets != resets_at_start) break;
+      if (reg_ack === 1'b0) begin
+        reg_ack_fall_edge = reg_edge_time;
+        break;
+      end
       if (++waited > REG_TIMEOUT) begin
         fail($sformatf("reg_ack stayed high for %0d clk_reg cycles after reg_req fell", REG_TIMEOUT));
         break;
@@ -1141,6 +1148,126 @@ module srp_tb;
     check_segment_end("backpressure", 0, 4);
   endtask
 
+  // Core reset swept over register requests
+  // The reset starts in steps of about 1 ns from just after reg_req rises to past the end of
+  // the handshake, so it meets the request in every cycle of both clocks on both sides of the
+  // crossing. An acknowledge on a clk_reg edge before the reset ends can only follow an access
+  // performed before the reset, which the reset then undoes, and one after it only an access
+  // performed again after the reset. A done flag already in the port's synchronizer reaches
+  // the port within two clk_reg cycles, half the reset length, so no acknowledge of the first
+  // kind comes late. ID reads the same on both sides.
+  localparam int SWEEP_STEPS = 300;
+  localparam real SWEEP_START_NS = -18.0;
+  localparam int SWEEP_FIRST_CYCLE = -2;
+  localparam int SWEEP_CYCLES = 32;
+
+  task automatic sweep_core_reset(logic [31:0] track);
+    int hits [0:2][0:SWEEP_CYCLES-1];
+    int performed_before [0:2];
+    int performed_after [0:2];
+    int last_cycle;
+    int fewest;
+    real handshake_end;
+    string names [0:2];
+    names[0] = "MIC_2 write";
+    names[1] = "TRACK read";
+    names[2] = "ID read";
+    for (int kind = 0; kind < 3; kind++) begin
+      performed_before[kind] = 0;
+      performed_after[kind] = 0;
+      for (int cycle = 0; cycle < SWEEP_CYCLES; cycle++) hits[kind][cycle] = 0;
+    end
+    handshake_end = 0.0;
+
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        logic write;
+        logic early;
+        logic acknowledged;
+        logic reset_over;
+        logic [7:0] address;
+        logic [31:0] data;
+        logic [31:0] value;
+        real accept_edge;
+        real delay;
+        real offset;
+        int cycle;
+        write = kind == 0;
+        address = kind == 0 ? ADDRESS_MIC0 + 8'd2 : (kind == 1 ? ADDRESS_TRACK : ADDRESS_ID);
+        data = random_word() | 32'h1;
+
+        // value to read, a settled port and a random clk_reg edge parity
+        reg_write(ADDRESS_TRACK, track);
+        for (int idle = random_range(3, 4); idle > 0; idle--) wait_reg_drive_point();
+        accept_edge = reg_edge_time + REG_PERIOD;
+        offset = SWEEP_START_NS + real'(step) + real'(random_below(100)) / 100.0;
+        delay = accept_edge + offset - $realtime;
+        reset_over = 1'b0;
+        fork
+          begin
+            #(delay);
+            pulse_core_reset(RESET_MIN_NS);
+            reset_over = 1'b1;
+            ->progress;
+          end
+        join_none
+        reg_access(write, address, data, value, acknowledged);
+        while (!reset_over) @(progress);
+
+        offset = core_reset_time - accept_edge;
+        cycle = int'($floor(offset / core_period)) - SWEEP_FIRST_CYCLE;
+        if (cycle >= 0 && cycle < SWEEP_CYCLES) hits[kind][cycle]++;
+        if (!acknowledged) begin
+          fail($sformatf("%s with a core reset %.2f ns after its first clk_reg edge was not acknowledged", names[kind], offset));
+          continue;
+        end
+        if (core_reset_time > reg_ack_fall_edge && reg_ack_fall_edge - accept_edge > handshake_end)
+          handshake_end = reg_ack_fall_edge - accept_edge;
+
+        early = reg_ack_edge < core_release_time;
+        if (early) performed_before[kind]++;
+        else performed_after[kind]++;
+        case (kind)
+          0: reg_expect(address, early ? 32'h0 : data,
+                        $sformatf("MIC_2 after a write of %08h acknowledged %s the end of a core reset %.2f ns after its first clk_reg edge",
+                                  data, early ? "before" : "after", offset));
+          1: begin
+            if (value !== (early ? track : 32'h0))
+              fail($sformatf("TRACK read acknowledged %s the end of a core reset %.2f ns after its first clk_reg edge returns %08h, expected %08h",
+                             early ? "before" : "after", offset, value, early ? track : 32'h0));
+            reg_expect(ADDRESS_TRACK, 32'h0, $sformatf("TRACK after a read met by a core reset %.2f ns after its first clk_reg edge", offset));
+          end
+          default:
+            if (value !== ID_VALUE)
+              fail($sformatf("ID read met by a core reset %.2f ns after its first clk_reg edge returns %08h", offset, value));
+        endcase
+      end
+    end
+
+    // The handshake ends when the port's done synchronizer has seen the core drop its flag,
+    // at most three clk_reg cycles after reg_ack falls. Every clk_core cycle from the one
+    // before the accepting edge to that end must have met a reset of each kind twice.
+    last_cycle = int'($floor((handshake_end + 3.0 * REG_PERIOD) / core_period)) - SWEEP_FIRST_CYCLE;
+    if (handshake_end == 0.0 || last_cycle >= SWEEP_CYCLES
+        || SWEEP_START_NS + real'(SWEEP_STEPS) < handshake_end + 3.0 * REG_PERIOD + core_period)
+      fail($sformatf("core reset sweep does not reach the end of the handshake (%.2f ns after the accepting edge)", handshake_end));
+    if (last_cycle >= SWEEP_CYCLES) last_cycle = SWEEP_CYCLES - 1;
+    fewest = 1 << 30;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int cycle = -1 - SWEEP_FIRST_CYCLE; cycle <= last_cycle; cycle++) begin
+        if (hits[kind][cycle] < fewest) fewest = hits[kind][cycle];
+        if (hits[kind][cycle] < 2)
+          fail($sformatf("core reset sweep met the %s in clk_core cycle %0d of the handshake %0d times", names[kind], cycle + SWEEP_FIRST_CYCLE, hits[kind][cycle]));
+      end
+      if (performed_before[kind] == 0 || performed_after[kind] == 0)
+        fail($sformatf("core reset sweep: %s performed %0d times before and %0d times after the reset, expected both",
+                       names[kind], performed_before[kind], performed_after[kind]));
+      $display("core reset sweep, %s: performed before the reset %0d times, after it %0d times", names[kind], performed_before[kind], performed_after[kind]);
+    end
+    $display("core reset sweep: clk_core cycles -1 to %0d of the handshake (reg_ack falls %.2f ns after the accepting edge), each met at least %0d times by every kind",
+             last_cycle + SWEEP_FIRST_CYCLE, handshake_end, fewest);
+  endtask
+
   // reset_core: core reset during a frame, a report and register requests
   task automatic test_reset_core();
     logic [31:0] value;
@@ -1264,6 +1391,9 @@ module srp_tb;
         end
       end
     end
+
+    // in every cycle of a register request
+    sweep_core_reset(track);
 
     // in each cycle after the last word of a frame
     // The frame is lost with the buffers even while its phases are still in the intake
@@ -1619,6 +1749,8 @@ module srp_tb;
     reports_since_reset = 0;
     reports_cut = 0;
     reg_ack_time = 0.0;
+    reg_ack_edge = 0.0;
+    reg_ack_fall_edge = 0.0;
     reg_accesses = 0;
     reg_latency_min = 1 << 30;
     reg_latency_max = 0;
