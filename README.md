@@ -85,6 +85,8 @@ What is open (also in `signoff/pending`):
   estimate.
 * The bench's 10 runs took 44 s of RTL simulation in route run 3's sign-off run, with the
   own checks running beside it (26.8 s on a quieter machine); the command asks for 40 s.
+  With the checks added since (`runs/mutants.rst`) they take 29.3 s of CPU, each run
+  measured alone, against 27.1 s before on the same machine.
 * `make signoff` was run whole from a clean checkout at commit 175af22 (route run 1:
   61 minutes on 8 threads, 37 of them for the flow). The later runs reused earlier stages of
   their build folders, and route run 3's detailed routing, now three routes, took 67 minutes.
