@@ -48,26 +48,59 @@ for {set index 0} {$index < 7} {incr index} {
 }
 
 # new cells
-# Every cell and net of the change carries the eco_ prefix. A cell starts at the place of
-# the instance it serves and is legalized with all base cells locked.
+# Every cell and net of the change carries the eco_ prefix, apart from the two registers and
+# their outputs, which keep the RTL's names. A cell starts at the place of the instance it
+# serves. An input taken from a base net whose driver is more than 150 um away goes through a
+# tap buffer beside that driver, so the base net keeps its load and length.
 set new_cells {}
+set new_nets {}
 set changed_nets {}
+set taps {}
 proc new_net {name} {
-  global changed_nets
+  global changed_nets new_nets
   set net [odb::dbNet_create [ord::get_db_block] $name]
   lappend changed_nets $net
+  dict set new_nets $net 1
   return $net
 }
-proc new_cell {master name near pins} {
-  global db block new_cells changed_nets
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}]
+}
+proc place_cell {master name near} {
+  global db block new_cells
   set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] $name]
-  foreach {pin net} $pins {
-    [$inst findITerm $pin] connect $net
-    if {$net ni $changed_nets} { lappend changed_nets $net }
-  }
   $inst setLocation {*}[$near getLocation]
   $inst setPlacementStatus PLACED
   lappend new_cells $inst
+  return $inst
+}
+proc tap {net near} {
+  global taps new_nets changed_nets
+  if {[dict exists $new_nets $net]} { return $net }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [distance [$driver getInst] $near] <= 150} { return $net }
+  if {![dict exists $taps $net]} {
+    set index [dict size $taps]
+    set tapped [new_net eco_tap_$index]
+    set buffer [place_cell buf_2 eco_tap_buffer_$index [$driver getInst]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tapped
+    lappend changed_nets $net
+    dict set taps $net $tapped
+  }
+  return [dict get $taps $net]
+}
+proc new_cell {master name near pins} {
+  global changed_nets
+  set inst [place_cell $master $name $near]
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm isInputSignal] && $pin ni {CLK RESET_B SCE SCD}} { set net [tap $net $near] }
+    $iterm connect $net
+    if {$net ni $changed_nets} { lappend changed_nets $net }
+  }
   return $inst
 }
 
@@ -85,10 +118,11 @@ set low_cut_next [new_net eco_low_cut_next]
 set cfg_low_cut [new_net cfg_low_cut]
 set cfg_low_cut_next [new_net eco_cfg_low_cut_next]
 set load [new_net eco_shadow_load]
-new_cell nor4_1 eco_address_upper $grid [list A [lindex $address 4] B [lindex $address 5] C [lindex $address 6] D [lindex $address 7] Y $upper_zero]
-new_cell nor3_1 eco_address_lower $grid [list A [lindex $address 1] B [lindex $address 2] C [lindex $address 3] Y $lower_zero]
-new_cell and3_1 eco_address_control $grid [list A [lindex $address 0] B $upper_zero C $lower_zero X $is_control]
-new_cell nor2_1 eco_request_idle $grid [list A [q_net $cross_done] B [q_net $window_req] Y $idle]
+set holding [register "u_reg_port/[bit cross_addr 0]\\\$"]
+new_cell nor4_1 eco_address_upper $holding [list A [lindex $address 4] B [lindex $address 5] C [lindex $address 6] D [lindex $address 7] Y $upper_zero]
+new_cell nor3_1 eco_address_lower $holding [list A [lindex $address 1] B [lindex $address 2] C [lindex $address 3] Y $lower_zero]
+new_cell and3_1 eco_address_control $holding [list A [lindex $address 0] B $upper_zero C $lower_zero X $is_control]
+new_cell nor2_1 eco_request_idle $cross_done [list A [q_net $cross_done] B [q_net $window_req] Y $idle]
 new_cell and4_1 eco_write_decode $grid [list A [q_net $request_seen] B $idle C [q_net $cross_we] D $is_control X $write_control]
 new_cell mux2_1 eco_low_cut_mux $grid [list A0 $low_cut A1 [q_net $write_bit] S $write_control X $low_cut_next]
 new_cell and2_1 eco_shadow_decode $grid [list A [q_net $frame_start] B [q_net $apply] X $load]
@@ -134,14 +168,16 @@ set anchor [register "u_correlator/[bit issue_bin 2]\\\$"]
 new_cell nor4_1 eco_bin_high $anchor [list A [lindex $issue_bin 3] B [lindex $issue_bin 4] C [lindex $issue_bin 5] D [lindex $issue_bin 6] Y $bin_high_zero]
 new_cell and3_1 eco_term_cut $anchor [list A $bin_high_zero B [lindex $issue_bin 2] C $cfg_low_cut X $term_cut]
 
-set gates 0
-for {set lane 0} {$lane < 3} {incr lane} {
-  set terms {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential] && [regexp "gen_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane/[bit term {(\d+)}]\\\$" [$inst getName] -> index]} {
-      lappend terms [list $index $inst]
-    }
+set lane_terms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [regexp "gen_lane\\\\?\\\[(\\d+)\\\\?\\\]\\.u_lane/[bit term {(\d+)}]\\\$" [$inst getName] -> lane index]} {
+    dict lappend lane_terms $lane [list $index $inst]
   }
+}
+if {![dict size $lane_terms]} { error "eco: no term registers found" }
+set gates 0
+foreach lane [lsort -integer [dict keys $lane_terms]] {
+  set terms [lsort -integer -index 0 [dict get $lane_terms $lane]]
   if {[llength $terms] != 21} { error "eco: lane $lane has [llength $terms] term registers" }
   set lane_cut [new_net eco_term_cut_$lane]
   new_cell buf_4 eco_term_cut_buffer_$lane [lindex $terms 10 1] [list A $term_cut X $lane_cut]
@@ -156,11 +192,45 @@ for {set lane 0} {$lane < 3} {incr lane} {
     incr gates
   }
 }
-puts "eco: [llength $new_cells] cells added, $gates term gates"
+puts "eco: [dict size $lane_terms] lanes, $gates term gates"
+
+# repeaters
+# A new net runs to any load more than 400 um from its driver through buf_4 repeaters
+# spaced evenly on the straight line between them. Unbuffered, the shadow's run of about
+# 1,400 um to the term-cut gate had 3.3 ns of slew against the 0.75 ns limit.
+set repeaters 0
+foreach net [dict keys $new_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { continue }
+  set source [$driver getInst]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set load [$iterm getInst]
+    set length [distance $source $load]
+    if {$length <= 400} { continue }
+    set count [expr {int(ceil($length / 400.0)) - 1}]
+    lassign [$source getLocation] x0 y0
+    lassign [$load getLocation] x1 y1
+    set upstream $net
+    for {set step 1} {$step <= $count} {incr step} {
+      set name eco_repeater_[incr repeaters]
+      set downstream [new_net ${name}_net]
+      set buffer [place_cell buf_4 $name $source]
+      $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $step / ($count + 1.0))}] \
+        [expr {round($y0 + ($y1 - $y0) * $step / ($count + 1.0))}]
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm X] connect $downstream
+      set upstream $downstream
+    }
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+}
+puts "eco: [llength $new_cells] cells added, $repeaters of them repeaters, [dict size $taps] taps"
 
 # placement
-# Each new cell takes the nearest run of abutting decap and fill cells, within two rows,
-# that is wide enough for it. Only those fill cells go, and the rest of the fill and every
+# Each new cell takes the nearest run of abutting decap and fill cells that is wide enough
+# for it, within two rows if there is one, else further out. Only those fill cells go, and the rest of the fill and every
 # base cell stay where they were.
 set fill_rows {}
 foreach inst [$block getInsts] {
@@ -178,8 +248,9 @@ foreach inst $new_cells {
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
   set best {}
+  foreach reach {2 8 32 128} {
   foreach row_y [dict keys $fill_rows] {
-    if {abs($row_y - $y) > 2 * $row_height} { continue }
+    if {abs($row_y - $y) > $reach * $row_height} { continue }
     set cells [dict get $fill_rows $row_y]
     set count [llength $cells]
     for {set first 0} {$first < $count} {incr first} {
@@ -196,6 +267,8 @@ foreach inst $new_cells {
         set best [list $distance $row_y $first $last]
       }
     }
+  }
+  if {$best ne {}} { break }
   }
   if {$best eq {}} { error "eco: no room for [$inst getName]" }
   lassign $best distance row_y first last
@@ -262,7 +335,18 @@ for {set round 1} {$round <= 3} {incr round} {
     incr removed [free_sites_near $inst]
   }
   puts "eco: $removed decap and fill cells removed beside [dict size $gates] gates"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   filler_placement -prefix ECO_FILL_${round}_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
