@@ -1,4 +1,4 @@
-# srp global routing, repair with its parasitics, and antenna diodes
+# srp global routing, timing repair with its parasitics, and antenna diodes
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -6,18 +6,11 @@ set ::clock_tree_built 1
 load_stage cts
 set reports $build_dir/reports
 
-# electrical repair
-# Half the slew and capacitance limits: the antenna diodes that come after this repair load
-# the nets further, and a routed wire runs longer than its global route. With 20% margins
-# an SRAM data input reached 1.10 ns of slew behind eleven diodes (limit 0.75 ns), and an
-# SRAM data output drove 41 fF (limit 27.6 fF) at the sign-off run of 175af22.
-# The repair runs on placement parasitics ahead of global routing. After global routing it
-# reran the router for every repeater, and on the redrawn floorplan it had not finished
-# after 35 minutes; with placement parasitics at that point it crashed (signal 11).
-estimate_parasitics -placement
-repair_design -slew_margin 50 -cap_margin 50
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+# No electrical repair here. The clock-tree stage repairs slew and capacitance with 20%
+# margins. A second repair at half the limits, which route run 3 had here, crashed twice on
+# the redrawn floorplan (signal 11, deep recursion in the incremental levelization of the
+# timing graph after about 45,000 of 65,816 drivers), and with global-route parasitics it
+# had not finished after 42 minutes.
 
 # global route
 # Layer adjustments after the closing notes for flat sky130 blocks with SRAMs: met1 and met2
@@ -26,6 +19,7 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
