@@ -298,12 +298,12 @@ global_route -end_incremental
 route_design
 
 # antennas
-# The diodes need free sites, so the decap and fill cells within 15 um of each gate that
+# The diodes need free sites, so the decap and fill cells within 25 um of each gate that
 # breaks the ratio give way first, and the gaps left over are filled again.
 proc free_sites_near {inst} {
   set block [ord::get_db_block]
   set box [$inst getBBox]
-  set reach 15000
+  set reach 25000
   set row_height 2720
   set removed 0
   foreach other [$block getInsts] {
