@@ -19,6 +19,35 @@ are high, and the eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chain
 clk_reg flops and chains 0 to 6 the clk_core flops. ``test_mode`` passes the reset pins
 straight to the flops, so the tester controls reset during scan.
 
+Pins
+----
+
+All 179 pins are on the south edge, on met2 at a 3.68 um pitch, grouped under the units that
+serve them. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins, in order
+   * - spectrum input
+     - ``spec_data[0]`` to ``spec_data[31]``, ``spec_bin[0]`` to ``spec_bin[7]``,
+       ``spec_mic[0]`` to ``spec_mic[2]``, ``spec_last``, ``spec_valid``, ``spec_ready``
+   * - core clock and reset
+     - ``rst_core_n``, ``clk_core``
+   * - register port
+     - ``reg_addr[0]`` to ``reg_addr[7]``, ``reg_we``, ``reg_req``, ``reg_wdata[0]`` to
+       ``reg_wdata[31]``, ``reg_rdata[0]`` to ``reg_rdata[31]``, ``reg_ack``, ``clk_reg``,
+       ``rst_reg_n``
+   * - report output
+     - ``rpt_data[0]`` to ``rpt_data[31]``, ``rpt_valid``, ``rpt_ready``
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
+       ``scan_out[7]``
+
+The order and the edge are frozen, and revision B keeps them. ``scan_en`` and ``test_mode``
+must be held low in functional use.
+
 Bringing the block up
 ---------------------
 
@@ -60,7 +89,41 @@ Liberty models come from the functional SDC without its ``set_driving_cell`` lin
 the clock port's driver is not counted into every arc. The SRAM macros have only a typical
 Liberty view, so every figure through them is an estimate.
 
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - made from
+     - use
+   * - ``srp.lef``
+     - the routed database, pins and obstructions on met1 to met4, supply straps on met5
+     - placement and routing of the chip
+   * - ``srp_slow.lib``, ``srp_typical.lib``, ``srp_fast.lib``
+     - the final netlist with extracted max, nom and min parasitics at ss_100C_1v60,
+       tt_025C_1v80 and ff_n40C_1v95
+     - the chip's setup (slow), power and typical checks, and hold (fast)
+   * - ``srp_func.sdc``, ``srp_shift.sdc``
+     - the block's constraints
+     - the modes' clocks and port budgets, for the chip's own budgeting
+   * - ``6_final.v``, ``6_final_*.spef``, ``6_final.gds``
+     - the final database
+     - flat timing and the chip's GDS merge
+
+The LEF, Liberty and SDC files of both revisions are committed under ``views/base`` and
+``views/eco``, and the sign-off command checks that they equal the ones built.
+
 Both clock trees are long: at the slow corner the registers are clocked about 3.3 ns after
 the ``clk_core`` pin, and a chain of clock buffers holds ``clk_reg`` to the same latency so
 that one tester clock can drive both pins in scan shift. The timing views carry these
 latencies.
+
+Revision B
+----------
+
+Revision B adds the ``LOW_CUT`` bit (``CONTROL`` bit 2), which software sets to keep bins 4
+to 7 (below 250 Hz) out of every direction's score. It is shadowed like the other
+configuration and takes effect at the first frame that starts after ``APPLY``. Software that
+never sets the bit sees revision A's behaviour exactly, except that ``CONTROL`` bit 2 reads
+back what was written instead of 0. The ``ID`` register is the same in both revisions, so
+software tells them apart by writing ``LOW_CUT`` and reading ``CONTROL`` back. Pins, clocks,
+timing views and the outline are unchanged.
