@@ -11,7 +11,7 @@ ECO_COPY := Makefile design.json eco rtl tb tests model scripts signoff doc flow
 eco-rtl:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPY) $(ECO_SRC)/
+	cp -r $(wildcard $(ECO_COPY)) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	  output=$$(patch -d $(ECO_SRC) -p1 -F0 --batch --forward --no-backup-if-mismatch \
 	    --reject-file=- -i $(CURDIR)/$$patch) || { echo "$$output"; echo "$$patch does not apply"; exit 1; }; \
