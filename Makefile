@@ -180,6 +180,7 @@ ci:
 ci-rtl: cases xcheck
 	signoff run signoff/srp.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff/ci
 	$(MAKE) lanes
+	$(MAKE) eco-cases eco-rtl
 
 ci-layout: ci-flow
 	signoff run signoff/srp.toml --early $(BUILD_DIR)/global.odb -j $(SIGNOFF_CORES) --out build/signoff/early
