@@ -30,7 +30,7 @@ First review
      - Loop slack at ss for each round and the lockstep comparison with the reference RTL
        (loop records in runs/). Round 1: +2.13 ns after synthesis; routed slack open. The
        lockstep comparison with the first passing RTL misses in round 1 on report timing that
-       came before the loop change, and passes from commit 5dd2830 on (placement run 5).
+       came before the loop change, and passes from commit e11b8e1 on (placement run 5).
    * - DR2
      - Four lanes with their own 48-wire phasor buses need about 227 wires in the lower half
        of the 80 um gap; five or six lanes overflow it, and the canyon is 72% full at six.

@@ -122,7 +122,7 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - 59,691 cells (base 59,734), 4,857 flops (base 4,855)
      - eco_rtl.rst
    * - placement 5
-     - 5dd2830 (report timing of ef742d0), ``LANES`` = 3
+     - e11b8e1 (report timing of ef742d0), ``LANES`` = 3
      - detailed placement
      - +2.585
      - 0

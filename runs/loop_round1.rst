@@ -66,7 +66,7 @@ a scratch checkout:
      - 953b65b
      - the same 71 mismatches (only the ``LANES`` default changed)
    * - final RTL
-     - 5dd2830
+     - e11b8e1
      - pass, core_cycles 1,855,123, report_words 10
 
 A copy of the round 1 run with a wrong sign correction in the lane (12'h559) failed with eight

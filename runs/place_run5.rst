@@ -1,7 +1,7 @@
 Placement run 5
 ===============
 
-Run 5 placed the RTL of commit 5dd2830, which gives the reports of the first passing RTL
+Run 5 placed the RTL of commit e11b8e1, which gives the reports of the first passing RTL
 (commit ef742d0) in the same cycles again. The RTL before it missed the lockstep comparison
 with ef742d0 on the workload::
 
