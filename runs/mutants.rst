@@ -190,7 +190,7 @@ Run times
 ~~~~~~~~~
 
 Each run measured alone, the smallest of three serial runs in CPU seconds, on the shared
-machine at a load of 7 to 10. The sign-off bench check of e9f1566 passed (14 of 14 items) and
+machine at a load of 7 to 10. The sign-off bench check of a6edfac passed (14 of 14 items) and
 reported 37.6 s of RTL simulation, against 29.3 s for 04e1556 an hour earlier at a lower load.
 
 .. list-table::
@@ -198,7 +198,7 @@ reported 37.6 s of RTL simulation, against 29.3 s for 04e1556 an hour earlier at
 
    * - run
      - 04e1556 (s)
-     - e9f1566 (s)
+     - a6edfac (s)
      - added
    * - workload
      - 10.15
@@ -248,14 +248,14 @@ reported 37.6 s of RTL simulation, against 29.3 s for 04e1556 an hour earlier at
 Mutation check
 ~~~~~~~~~~~~~~
 
-``signoff run signoff/srp.toml --only design,bench,mutants,coverage -j 4`` on e9f1566 passed.
+``signoff run signoff/srp.toml --only design,bench,mutants,coverage -j 4`` on a6edfac passed.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - 175af22
-     - e9f1566
+     - a6edfac
    * - mutants over all modules
      - 27 of 30
      - 29 of 30 (3 proved equivalent and 1 set aside, all redrawn)
