@@ -156,7 +156,7 @@ signoff:
 	signoff_done=$$(date +%s); \
 	$(MAKE) own-checks || status=1; \
 	base_done=$$(date +%s); \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-layout eco-views eco-signoff || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	end=$$(date +%s); \
 	printf 'flow %d s\nsignoff %d s\nown checks %d s\nrevision B %d s\ntotal %d s\nstatus %d\n' \

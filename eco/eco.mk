@@ -53,7 +53,8 @@ eco-lockstep: eco-rtl
 	  scripts/lockstep.sh $(or $(REF),HEAD) low_cut_clear
 
 # revision B layout: the ECO stage on the base revision's final database, then the base
-# revision's final, extraction, GDS and report stages in the ECO's own build folder
+# revision's final, extraction, GDS and report stages in the ECO's own build folder.
+# The later targets read what eco-layout built, and make signoff runs them in order.
 ECO_BUILD := $(ECO_DIR)/flow
 .PHONY: eco-layout eco-report eco-views eco-signoff eco-macros eco-own-checks
 
@@ -66,20 +67,20 @@ eco-layout: final eco-synth
 	done
 	flow/gds.sh $(ECO_BUILD) > $(ECO_BUILD)/logs/gds.log 2>&1
 
-eco-report: eco-layout
+eco-report:
 	for mode in func shift; do for corner in slow fast; do \
 	  REPORT_MODE=$$mode REPORT_CORNER=$$corner BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/report.tcl 2>&1 \
 	    | tee $(ECO_BUILD)/logs/report_$${mode}_$$corner.log || exit 1; \
 	done; done
 
-eco-views: eco-layout
+eco-views:
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/views.tcl > $(ECO_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final_*.spef constraints/srp_func.sdc constraints/srp_shift.sdc $(ECO_BUILD)/views/
 
 # The patched copy is a project tree of its own, whose build folder is the ECO's.
-eco-signoff: eco-views
+eco-signoff:
 	ln -sfn $(ECO_DIR) $(ECO_SRC)/build
 	cd $(ECO_SRC) && signoff run signoff/srp.toml -D variant=eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
