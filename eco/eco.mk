@@ -2,10 +2,11 @@
 
 ECO_DIR := $(CURDIR)/build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# RTL first, then the bench that checks it
+ECO_PATCHES := eco/low_cut.patch eco/low_cut_bench.patch
 ECO_COPY := Makefile design.json eco rtl tb tests model scripts signoff doc flow constraints views runs
 
-.PHONY: eco-rtl eco-synth eco-cases eco-case-run eco-lockstep
+.PHONY: eco-rtl eco-synth eco-cases eco-case-run eco-lockstep eco-bench eco-mutants
 
 # A patch must apply exactly, without offset or fuzz, because the frozen tree never moves.
 eco-rtl:
@@ -51,6 +52,13 @@ eco-case-run: eco-rtl
 eco-lockstep: eco-rtl
 	cd $(ECO_SRC) && GIT_DIR=$$(git -C $(CURDIR) rev-parse --absolute-git-dir) \
 	  scripts/lockstep.sh $(or $(REF),HEAD) low_cut_clear
+
+# the sign-off bench of revision B, and its mutants, run inside the patched copy
+eco-bench: eco-rtl
+	cd $(ECO_SRC) && signoff run signoff/srp.toml --only design,bench -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff/bench
+
+eco-mutants: eco-rtl
+	cd $(ECO_SRC) && signoff run signoff/srp.toml --only design,bench,mutants -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff/mutants
 
 # revision B layout: the ECO stage on the base revision's final database, then the base
 # revision's final, extraction, GDS and report stages in the ECO's own build folder.

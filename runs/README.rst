@@ -131,3 +131,13 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - not run
      - 2,484,327 um2, 47%
      - place_run5.rst
+   * - revision B bench
+     - e11b8e1 with ``eco/low_cut.patch`` and ``eco/low_cut_bench.patch``
+     - sign-off design, bench and mutants in the patched copy
+     -
+     -
+     -
+     - not placed
+     - not run
+     -
+     - eco_bench.rst
