@@ -5,7 +5,7 @@ One row per run that decided something. Slack is at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold), with placement parasitics and ideal clocks unless the stage says
 otherwise. Area is the standard-cell design area that OpenROAD reports after the stage.
 For a routed run, slack is the sign-off command's, with extracted parasitics, and DRC is
-its klayout deck run. ``signoff.csv`` holds the main figures of route run 3's sign-off run,
+its klayout deck run. ``signoff.csv`` holds the main figures of route run 4's sign-off run,
 written by ``signoff run signoff/srp.toml --record``; later runs are compared with it.
 
 .. list-table::
@@ -141,3 +141,53 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - not run
      -
      - eco_bench.rst
+   * - placement 6a
+     - 953b65b, flow of 7c81fd4, lane regions in the canyon
+     - global placement (failed, GPL-0305)
+     -
+     -
+     -
+     - not routed
+     - not run
+     -
+     - place_run6.rst
+   * - placement 6b
+     - 953b65b, lanes mapped into the canyon
+     - clock tree (stopped)
+     - -14.576
+     - -610.452
+     - -0.546
+     - not routed
+     - not run
+     -
+     - place_run6.rst
+   * - placement 7
+     - 953b65b, floorplan without the canyon
+     - clock tree; global route stopped after 42 minutes of repair
+     - +1.863
+     - 0
+     - +0.071
+     - 0 (12.78%, review reading's own route)
+     - not run
+     -
+     - place_run6.rst
+   * - route 4, attempts 1 and 2
+     - e11b8e1, redrawn floorplan
+     - global route (repair crashed, signal 11)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - route_run4.rst
+   * - route 4
+     - e11b8e1, flow of 46a8f8a
+     - GDS and the whole sign-off run, both modes
+     - +1.856 (both modes)
+     - 0
+     - +0.049 (both modes)
+     - 0 on every layer (12.89%)
+     - 0 router and DRC violations, 0 antenna nets; 195 slew pins
+     - 435,282 um2 of cells, 5.45 mm2 die
+     - route_run4.rst

@@ -68,9 +68,37 @@ repair now reads placement parasitics). The review reading of the redrawn plan r
 run 7's clock-tree database globally with the flow's layer settings: no overflow, 12.78% of
 the resource (route run 3: no overflow, 13.50%).
 
-Route run 4 takes the redrawn floorplan with the RTL frozen at e11b8e1. Its global route:
+Route run 4 takes the redrawn floorplan with the RTL frozen at e11b8e1. Its global route,
+against route run 3's at the same stage (global-route parasitics, ss_100C_1v60):
 
-ROUTE_RUN4_GROUTE
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route run 3 (canyon)
+     - route run 4 (no canyon)
+   * - overflow, resource used
+     - 0, 13.50%
+     - 0, 12.89%
+   * - wire length
+     - 2,837,859 um
+     - 2,751,361 um
+   * - WNS
+     - +1.584 ns
+     - +1.293 ns
+   * - phasor loop, lanes 0 to 2
+     - 3.191, 2.903, 3.124 ns
+     - 1.279, 2.118, 2.489 ns
+   * - broadcast into the lanes, worst
+     - +8.184 ns
+     - +9.559 ns
+   * - pair-bank reads, worst
+     - +2.635 ns
+     - +3.296 ns
+
+The loop slack of lane 0 fell by 1.9 ns at this stage, and after routing it is 1.856 ns
+(route run 4), still the block's worst path. Wire length, congestion and the bank and
+broadcast paths improved.
 
 Not checked
 -----------
