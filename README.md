@@ -10,86 +10,79 @@ block (top `srp`) with eight SRAM macros, clocked at 75 MHz, with a register por
 
 ![routed layout](doc/layout.png)
 
-Routed layout of route run 3 (RTL of commit 953b65b, flow of commit 62b6ca7), drawn from the
+Routed layout of route run 4 (RTL of commit e11b8e1, flow of commit 46a8f8a), drawn from the
 GDS by `flow/gds_image.py`: met2 red, met3 green, met4 blue, met5 straps grey. The eight SRAM
-macros fill the north half, and the three lanes, the delay unit and the intake lie south of
-the pair-bank quad.
+macros fill the north half, the four pair banks in a quad with a data channel between its
+rows, and the three lanes, the delay unit and the intake lie south of the quad.
 
 ## Status
 
-The block is routed, streamed to GDS and run through the whole sign-off in both modes, and
-is **not signed off**. The RTL is frozen at its content of commit 953b65b (specification,
-RTL freeze). The whole sign-off run of route run 3 fails on 501 met3 areas under the
-minimum (routing and drc, one cause), 16 antenna nets and one SRAM address pin over the
-slew limit, and everything else it judges passes. The own clock check misses its skew
-target at the slow corner.
+The base revision is routed, streamed to GDS and run through the whole sign-off in both
+modes, and is **not signed off**. The RTL was frozen again at the content of commit e11b8e1
+after the lockstep comparison with the first passing RTL (ef742d0) was restored
+(specification, RTL freeze). In the sign-off run of route run 4 every check passes except
+`electrical`: 195 pins break the 0.75 ns slew limit at the slow corner, because the second
+electrical repair crashed OpenROAD on this floorplan and was taken out. The own clock check
+misses its skew targets at the slow corner. Both misses are in `signoff/pending`. Revision B
+(the low-cut ECO) has its specification, RTL and bench patches and its layout script, and is
+not yet signed off.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock at ss_100C_1v60, setup | 13.333 ns, 0.4 ns uncertainty, 5% OCV | WNS +2.045 ns, TNS 0, both modes met at every corner (`slack`) | route run 3, sign-off run |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.034 ns (`slack`, worst of both modes) | route run 3, sign-off run |
-| scan shift | 50 ns, one tester clock on both clock pins | setup and hold met at every corner (flow report: hold +0.271 ns ss, +0.034 ns ff); port skew within 1.5 ns | route run 3, sign-off run |
-| register-port clock | 20 ns, asynchronous | met; crossings bounded by 13.333 ns, each with its listed scheme found in the netlist (crossings check) | route run 3, sign-off run |
-| throughput | at most 1,200,000 cycles a frame | 926,940 cycles (`bench_frame_cycles`) | sign-off bench, RTL of commit 953b65b |
-| starting utilization | 45% | 45.00% (386,746 um2 cells with scan flops, 2,019,951 um2 macros, core 2921.9 x 1830.6 um); 46.59% at the end | floorplan check on route run 2's scan database and route run 3's final one |
-| die outline | 45% rule at 1.6:1 | 2942.16 x 1852.32 um, 5,449,823 um2, aspect 1.596 | route run 3 |
-| pins | south edge, frozen order | all on the south edge in order (floorplan check) | route run 3 |
-| cells | planned 37,000, ceiling 74,000 | 59,726 synthesized at `LANES` = 3 (size check) | route run 3, sign-off run |
-| signal layers | met1 to met4 | met1 to met4, no overflow in global route (13.50% of the resource), 0 DRC violations in detailed route | route run 3 |
-| DRC and LVS | the kit's decks clean | LVS passes; DRC finds 501 met3 areas under 0.24 um2 (m3.6), nearly all on clock nets, because the last route was extracted before it was saved | route run 3, sign-off run |
-| antennas | no violation | 16 nets over the ratio (worst 823.68 against 400) | route run 3, sign-off run |
-| slew | 0.75 ns | one SRAM address pin at 0.767 ns | route run 3, sign-off run |
-| static IR drop | 3% per rail, SRAM 5 mW each | 0.04% worst on either rail (0.67 mV), with the grid fed over every met5 strap as a top-level grid would feed it | route run 3, sign-off run |
-| power | | 109.5 mW on the workload run, SRAMs at 5 mW each | route run 3, sign-off run |
-| clock tree | skew 0.4 ns, gated branches 0.2 ns, SRAM pins 0.4 ns, insertion 4.5 ns | fast corner met; slow corner skew 0.493 ns, lane 1's gated branch +0.261 ns, SRAM pins within 0.194 ns, insertion 3.64 ns at most | route run 3, own clock check |
-| scan | full scan, 8 chains, 7 balanced within 10% | 4,855 flops; chains 0 to 6 of 682 clk_core flops, chain 7 of 81 clk_reg flops; every chain shifts in the final netlist | route run 3, own scan check |
-| loop slack | phasor loop closes, accumulate path keeps 1.5 ns for the low-cut change | loop +3.60 ns, accumulate +3.91 ns at the worst lane (ss, extracted) | route run 3, flow report |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 25 checks pass; routing and drc (the same 501 met3 areas), antenna (16 nets) and electrical (one slew pin) fail, all listed in `signoff/pending` | route run 3, commit 62b6ca7 |
+| core clock at ss_100C_1v60, setup | 13.333 ns, 0.4 ns uncertainty, 5% OCV | WNS +1.856 ns, TNS 0, both modes met at every corner (`slack`) | route run 4, sign-off run |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.049 ns, both modes (`slack`) | route run 4, sign-off run |
+| scan shift | 50 ns, one tester clock on both clock pins | setup and hold met at every corner | route run 4, sign-off run |
+| register-port clock | 20 ns, asynchronous | met; crossings bounded, each with its listed scheme (crossings check) | route run 4, sign-off run |
+| throughput | at most 1,200,000 cycles a frame | 926,917 cycles (`bench_frame_cycles`) | route run 4, sign-off bench |
+| lockstep with the first passing RTL | every output, every cycle, sustained workload | passes against ef742d0 (1,855,123 cycles) | loop record, RTL of e11b8e1 |
+| die outline | fixed at the first freeze: 5,395,000 to 5,480,000 um2, aspect 1.55 to 1.65 | 2942.16 x 1852.32 um, 5,449,822 um2, aspect 1.588 (`goals`) | route run 4, sign-off run |
+| starting utilization | 45% at the first freeze | 44.92% for the RTL of e11b8e1 in the fixed outline; 45.85% at the end | floorplan stage and check, route run 4 |
+| pins | south edge, frozen order | all on the south edge in order (floorplan check) | route run 4 |
+| cells | planned 37,000, ceiling 74,000 | 60,612 synthesized at `LANES` = 3 (size check) | route run 4, sign-off run |
+| signal layers | met1 to met4 | no overflow in global route (12.89% of the resource), 0 router violations | route run 4 |
+| DRC and LVS | the kit's decks clean | both clean | route run 4, sign-off run |
+| antennas | no violation | none | route run 4, sign-off run |
+| slew | 0.75 ns | 195 pins over at ss_100C_1v60, worst 1.239 ns; 2 at tt_025C_1v80 (0.767 ns) | route run 4, sign-off run |
+| static IR drop | 3% per rail, SRAMs 5 mW each, fed at the met5 strap ends | 0.197% (3.55 mV) worst rail, 134 feed points a net | route run 4, sign-off run |
+| power | | 106.7 mW on the workload run, SRAMs at 5 mW each (estimate) | route run 4, sign-off run |
+| clock tree | skew 0.4 ns, gated branches 0.2 ns, SRAM pins 0.4 ns, insertion 4.5 ns | fast corner met; slow corner skew 0.477 ns, lane 0's gated branch +0.202 ns | route run 4, own clock check |
+| scan | full scan, 8 chains, 7 balanced within 10% | 4,573 flops; chains of 642, 641 and 81; every chain shifts in the final netlist | route run 4, own scan check |
+| loop slack | phasor loop closes, accumulate path keeps 1.5 ns for the low-cut change | loop +1.856 ns, accumulate +3.538 ns at the worst lane (ss, extracted) | route run 4, flow report |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL in the run itself: 25 checks pass, `electrical` open; `antenna`, `routing` and `drc` failed only on pending rows with nothing left under them, since removed | route run 4, commit 46a8f8a |
 
 What is closed:
 
-* Specification, interface and review table; bit-exact reference model with its generated
-  test cases.
-* RTL of every unit at full size, `LANES` = 3, frozen.
-* Testbench of 10 runs, passing on the RTL and on the final netlist (gate-level runs of the
-  sign-off command), with coverage of 99.3% of lines and 98.9% of branches and the mutant
-  check passing; two of the five surviving mutants of route run 1 now fail the bench and
-  the other three are equivalent or unobservable (`runs/mutants.rst`).
-* The flow from synthesis to GDS as the project's own stages: scan stitching by placement,
-  a clock tree with its SRAM clock pins on the register tree and the clk_reg tree delayed
-  to the clk_core tree, global and detailed routing with skew and antenna repair on the
-  extracted first route, extraction at three corners, GDS and the hand-off views.
-* Setup and hold in both modes at every corner, port budgets and skew at the port
-  registers, crossings, equivalence of the final netlist with the synthesized one and with
-  the RTL, gate-level bench runs, placement and the power grid (sign-off run of route run 3).
+* Specification, interface, integration notes and review tables, including the readings of
+  the redrawn floorplan and of the revision B plan; bit-exact reference model with its
+  generated test cases.
+* RTL of every unit at full size, `LANES` = 3, frozen, in lockstep with the first passing RTL.
+* Testbench of 10 runs on the RTL and the final netlist, with the wide-array case, random
+  write data on reads, the core-reset sweep over every cycle of a request and the full power
+  maps; coverage 99.3% of lines and 98.9% of branches, mutants 29 of 30 caught
+  (`runs/mutants.rst`).
+* The flow from synthesis to GDS in the project's own stages, with antenna rounds on the
+  last route that reroute only the changed nets, and the route saved before extraction.
+* Routing, antennas, DRC and LVS clean; setup and hold in both modes at every corner; static
+  IR drop with the feed at the strap ends (route run 4).
 * Own checks on the final layout: four-state reset, scan shift through all eight chains,
-  floorplan and pins, and the clock check at the fast corner.
-* Routed loop slack: the phasor loop keeps 3.6 ns and the accumulate path 3.9 ns at the
-  slow corner (`runs/route_run3.rst`).
+  floorplan (stand-off now held at 40 um), and the clock check at the fast corner.
 
 What is open (also in `signoff/pending`):
 
-* Met3 minimum area: 501 shapes, nearly all on clock nets. The detailed-route stage
-  extracted its last route before saving it, and extraction drops the router's patches.
-  The stage now saves first; that change has not been run yet.
-* Antennas: 16 nets over the ratio. Each full reroute clears the nets that got diodes and
-  pushes others over, so a repair that reroutes only the changed nets is needed; the first
-  try at that stopped on pins without access points (`runs/route_run2.rst`).
-* Slew: one SRAM address pin at 0.767 ns against 0.75 ns.
-* Clock tree at the slow corner: lane 1's gated branch is 0.261 ns late (target 0.2 ns), and
-  the clk_core skew is 0.493 ns (target 0.4 ns). Moving lane 1's clock gate up one level
-  needs a hold repair after it.
-* The placer puts the lanes south of the quad rather than in the canyon. A fence of the whole
-  correlator failed (placement run 4); a fence for each lane is the next step.
+* Slew: 195 pins over 0.75 ns at the slow corner. The repair at half the limits that route
+  run 3 ran after global routing crashed OpenROAD twice on this floorplan (signal 11 in the
+  timing graph's incremental levelization) and was taken out. A repair on the routed
+  database needs the same command.
+* Clock tree at the slow corner: clk_core skew 0.477 ns (target 0.4 ns) and lane 0's gated
+  branch +0.202 ns (target 0.2 ns). The lane gates now hang at one level; the spread of the
+  ungated leaves is what remains.
+* Revision B: RTL and bench patches, model cases and the ECO layout script are in; its
+  layout on route run 4 and its sign-off run are not finished. The views of revision B are
+  not committed.
 * The SRAM macros have a typical Liberty view only, so every figure through them is an
   estimate.
-* The bench's 10 runs took 44 s of RTL simulation in route run 3's sign-off run, with the
-  own checks running beside it (26.8 s on a quieter machine); the command asks for 40 s.
-  With the checks added since (`runs/mutants.rst`) they take 29.3 s of CPU, each run
-  measured alone, against 27.1 s before on the same machine.
-* `make signoff` was run whole from a clean checkout at commit 175af22 (route run 1:
-  61 minutes on 8 threads, 37 of them for the flow). The later runs reused earlier stages of
-  their build folders, and route run 3's detailed routing, now three routes, took 67 minutes.
+* `make signoff` ran whole from a clean clone for the base revision (route run 4, 104
+  minutes); its revision B part stopped at once in that checkout (`runs/route_run4.rst`).
 
 ## Layout of the repository
 
@@ -103,7 +96,9 @@ What is open (also in `signoff/pending`):
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the OpenROAD stages from floorplan to extraction, GDS streaming, the hand-off views and the layout pictures |
 | `scripts/` | the own checks: floorplan, clock tree, scan shift, four-state reset, lockstep comparison, lane count |
-| `signoff/` | sign-off configuration, the locked limits, the open items |
+| `signoff/` | sign-off configuration, the locked limits, the variant files of both revisions, the open items |
+| `eco/` | revision B: RTL and bench patches, applied by make to a copy, and its make targets |
+| `views/` | committed LEF, Liberty and SDC of the hand-off views |
 | `runs/` | run table and records |
 
 ## Building and testing
@@ -114,13 +109,17 @@ The test command is
 
 which installs what it needs and runs `make ci`: the model's self-test and a check that the
 committed cases are regenerated unchanged, the four-state reset check, `signoff run
-signoff/srp.toml --only lock,design,bench,coverage,mutants`, the lane-count check, the flow
-through global placement with its constraint, macro, supply and floorplan checks, and
-`signoff run --early` on the placed database. A run in a fresh clone with an empty HOME
-(commit aa4e51f) passed in 29 minutes, most of it global placement and the mutants.
+signoff/srp.toml --only lock,design,bench,coverage,mutants`, the lane-count check, the
+revision B case and patches, and, side by side with these, the flow through global placement
+with its constraint, macro, supply and floorplan checks and `signoff run --early` on the
+placed database. A run in a fresh clone with an empty HOME (commit aa4e51f, before the two
+halves ran side by side) passed in 29 minutes.
 
 `make signoff` rebuilds every stage from the checkout to GDS, writes the hand-off views,
-runs `signoff run signoff/srp.toml` and then the own checks, and records the wall time of
+runs `signoff run signoff/srp.toml` and then the own checks, then builds revision B from the
+base revision's final database (`eco-layout`, `eco-views`), signs it off in the patched copy
+(`signoff run signoff/srp.toml -D variant=eco`, configuration `srp-eco` with its `[frozen]`
+table) and runs the own checks and the macro comparison on it, and records the wall time of
 each part in `build/signoff_time.txt`. Stages run again only when the content of their
 inputs changes. Runs repeat exactly only at one thread count, so `NUM_CORES` is pinned to 8.
 
