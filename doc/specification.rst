@@ -624,7 +624,8 @@ The core is sized for 45% starting utilization, counted as synthesized standard 
 their scan flops plus the macros, over the core area, at an aspect of 1.6:1 with the long
 side south. With 386,746 um2 of cells and 2,019,951 um2 of macros, the core is 2921.9 um by
 1830.6 um and the die 2942.16 um by 1852.32 um (5,449,823 um2). The floorplan check measures
-45.00% on the database after scan insertion, before placement.
+45.00% on the database after scan insertion, before placement. The RTL frozen again at
+e11b8e1 has 382,651 um2 of cells, which gives 44.92% in the same outline.
 
 RTL freeze
 ----------
