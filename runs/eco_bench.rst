@@ -187,3 +187,11 @@ Not checked
 - A ``CONTROL`` write with ``LOW_CUT`` in the cycle of a frame start, coverage of the
   patched RTL, and the gate-level runs of the sign-off bench.
 - The hand mutants were run on the three runs above only, not on all 12.
+
+Merged onto the current bench
+-----------------------------
+
+The base bench gained the wide-array case, random write data on reads, the reset sweep and
+the full maps after this patch was written, so the patch was merged onto that bench (a
+three-way merge, no conflict). ``make eco-bench`` on the merged patch, commit e61b137:
+design 14 of 14, bench 16 of 16. Its mutants were not run again.
