@@ -49,7 +49,8 @@ for {set index 0} {$index < 7} {incr index} {
 
 # new cells
 # Every cell and net of the change carries the eco_ prefix, apart from the two registers and
-# their outputs, which keep the RTL's names. A cell starts at the place of the instance it
+# their outputs, which keep the RTL's names. A cell never shares a net's name, because the
+# Verilog netlist can't hold both. A cell starts at the place of the instance it
 # serves. An input taken from a base net whose driver is more than 150 um away goes through a
 # tap buffer beside that driver, so the base net keeps its load and length.
 set new_cells {}
@@ -166,7 +167,7 @@ set bin_high_zero [new_net eco_bin_high_zero]
 set term_cut [new_net eco_term_cut]
 set anchor [register "u_correlator/[bit issue_bin 2]\\\$"]
 new_cell nor4_1 eco_bin_high $anchor [list A [lindex $issue_bin 3] B [lindex $issue_bin 4] C [lindex $issue_bin 5] D [lindex $issue_bin 6] Y $bin_high_zero]
-new_cell and3_1 eco_term_cut $anchor [list A $bin_high_zero B [lindex $issue_bin 2] C $cfg_low_cut X $term_cut]
+new_cell and3_1 eco_term_cut_gate $anchor [list A $bin_high_zero B [lindex $issue_bin 2] C $cfg_low_cut X $term_cut]
 
 set lane_terms {}
 foreach inst [$block getInsts] {
