@@ -222,8 +222,9 @@ a fix.
        run in ``design.json`` that plays both segments of the model's ``low_cut`` case,
        with ``CONTROL`` writes in mid-frame with and without ``APPLY`` and one that cancels a
        pending ``APPLY``.
-     - Sign-off bench of revision B (``--only bench`` in the patched copy): 13 of 14 runs
-       pass, ``regs`` fails. Open.
+     - ``eco/low_cut_bench.patch`` with the ``low_cut`` and ``low_cut_apply`` runs; sign-off
+       bench of revision B (``make eco-bench``) 16 of 16, and 16 hand mutants of the low-cut
+       logic fail it (``runs/eco_bench.rst``).
    * - ECO4
      - ``make signoff`` builds and judges the base revision only. No target runs
        ``eco-signoff``, the scan shift simulation, the four-state reset simulation and the
@@ -232,7 +233,9 @@ a fix.
      - serious
      - ``make signoff`` runs ``eco-signoff`` and the own checks on ``build/eco/flow``, and a
        views target writes revision B's hand-off views.
-     - Open.
+     - ``make signoff`` now runs ``eco-layout``, ``eco-views``, ``eco-signoff`` and
+       ``eco-own-checks`` (scan shift, four-state reset, clocks, floorplan, macro places) after
+       the base revision.
    * - ECO5
      - Bin window on the accumulate path, bins 4 to 7 of every pair, batch and pass.
      - none
