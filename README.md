@@ -112,8 +112,8 @@ committed cases are regenerated unchanged, the four-state reset check, `signoff 
 signoff/srp.toml --only lock,design,bench,coverage,mutants`, the lane-count check, the
 revision B case and patches, and, side by side with these, the flow through global placement
 with its constraint, macro, supply and floorplan checks and `signoff run --early` on the
-placed database. A run in a fresh clone with an empty HOME (commit aa4e51f, before the two
-halves ran side by side) passed in 29 minutes.
+placed database. A run in a fresh clone with an empty HOME passed in 18 minutes at commit
+e61b137 (29 minutes at aa4e51f, before the two halves ran side by side).
 
 `make signoff` rebuilds every stage from the checkout to GDS, writes the hand-off views,
 runs `signoff run signoff/srp.toml` and then the own checks, then builds revision B from the
