@@ -194,7 +194,9 @@ a fix.
        conb_1 cells, lock every base cell while the diodes are legalized, repair only nets
        that the ECO changed, then ``place_fill`` (which keeps the fill_1 beside the ties),
        ``check_placement`` and route.
-     - ECO sign-off run (antenna, placement, frozen, ``eco_cells``). Open.
+     - Revision B run 1: the rounds free the fill beside each gate, lock the base cells and
+       pad conb_1; antenna, placement and frozen pass, 99 cells added and none moved
+       (``runs/eco_run1.rst``).
    * - ECO2
      - The new gates hang on the register outputs and no buffer is added. In the trial,
        ``cfg_low_cut`` runs 1,436 um from ``u_regs`` to the decode beside ``issue_bin``
@@ -210,7 +212,9 @@ a fix.
        ``grid`` and ``cfg_grid``, tap the buffered copies of the crossing registers that already
        reach ``u_regs``, buffer ``cfg_low_cut`` towards the lanes, and run ``repair_design`` on
        the changed nets with the base's margins, counting its buffers in the 300 cells.
-     - ECO sign-off run (electrical). Open.
+     - The ECO stage now taps far base nets with a buffer at their driver and puts repeaters
+       on new nets every 400 um (16 repeaters, 3 taps in revision B run 1). Electrical stays
+       open there: 205 slew pins against the base's 195. Open.
    * - ECO3
      - The patch changes no test. The sign-off bench of the patched copy fails its ``regs``
        run (``CONTROL (0x01) reads 00000007, expected 00000003`` and three more), because the

@@ -191,3 +191,13 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - 0 router and DRC violations, 0 antenna nets; 195 slew pins
      - 435,282 um2 of cells, 5.45 mm2 die
      - route_run4.rst
+   * - revision B run 1
+     - e11b8e1 with ``eco/low_cut.patch``, ECO stage of e54f819 on route run 4
+     - ECO layout, GDS, views and the whole sign-off run of ``srp-eco``
+     - +1.856 (both modes)
+     - 0
+     - +0.052 (both modes)
+     - incremental, 222 nets rerouted
+     - 0 router and DRC violations, 0 antenna nets; 205 slew pins
+     - 99 cells added, none moved
+     - eco_run1.rst

@@ -14,3 +14,21 @@ srp-base,setup_slack_ns,1.85642
 srp-base,synth_cells,60612
 srp-base,timed_endpoints,21451
 srp-base,wire_length_um,1.95991e+06
+srp-eco,bench_frame_cycles,926917
+srp-eco,cell_area_um2,436087
+srp-eco,core_area_um2,5.34875e+06
+srp-eco,die_area_um2,5.44982e+06
+srp-eco,die_aspect,1.58836
+srp-eco,eco_cells,99
+srp-eco,eco_cells_removed,0
+srp-eco,eco_cells_resized,0
+srp-eco,excepted_endpoints,3196
+srp-eco,exceptions,22
+srp-eco,hold_slack_ns,0.052326
+srp-eco,max_delays_ns,33.333
+srp-eco,period_ns,13.333
+srp-eco,power_mw,106.693
+srp-eco,setup_slack_ns,1.85632
+srp-eco,synth_cells,60203
+srp-eco,timed_endpoints,21463
+srp-eco,wire_length_um,1.96912e+06

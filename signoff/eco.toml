@@ -19,3 +19,20 @@ value = "cells_resized"
 [[goal]]
 figure = "eco_cells_removed"
 value = "cells_removed"
+
+# committed hand-off views of revision B, written by make eco-views (flow/views.tcl)
+[[rebuilt]]
+committed = "views/eco/srp.lef"
+built = "build/flow/views/srp.lef"
+
+[[rebuilt]]
+committed = "views/eco/srp_*.lib"
+built = "build/flow/views/srp_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/srp_func.sdc"
+built = "build/flow/views/srp_func.sdc"
+
+[[rebuilt]]
+committed = "views/eco/srp_shift.sdc"
+built = "build/flow/views/srp_shift.sdc"
