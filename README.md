@@ -24,8 +24,11 @@ after the lockstep comparison with the first passing RTL (ef742d0) was restored
 `electrical`: 195 pins break the 0.75 ns slew limit at the slow corner, because the second
 electrical repair crashed OpenROAD on this floorplan and was taken out. The own clock check
 misses its skew targets at the slow corner. Both misses are in `signoff/pending`. Revision B
-(the low-cut ECO) has its specification, RTL and bench patches and its layout script, and is
-not yet signed off.
+(the low-cut ECO, `LOW_CUT` in `CONTROL` bit 2) is built by its own scripts from route run
+4's final database and gives SIGNOFF OPEN in its configuration `srp-eco`: 28 checks pass,
+among them `frozen` (99 cells added, none moved), equivalence and the RTL check against the
+patched RTL, and the bench with its low-cut runs; `electrical` is open on the same slew
+misses (205 pins). No release has been made, since neither revision is signed off.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
@@ -48,6 +51,7 @@ not yet signed off.
 | clock tree | skew 0.4 ns, gated branches 0.2 ns, SRAM pins 0.4 ns, insertion 4.5 ns | fast corner met; slow corner skew 0.477 ns, lane 0's gated branch +0.202 ns | route run 4, own clock check |
 | scan | full scan, 8 chains, 7 balanced within 10% | 4,573 flops; chains of 642, 641 and 81; every chain shifts in the final netlist | route run 4, own scan check |
 | loop slack | phasor loop closes, accumulate path keeps 1.5 ns for the low-cut change | loop +1.856 ns, accumulate +3.538 ns at the worst lane (ss, extracted) | route run 4, flow report |
+| revision B | at most 300 cells added or moved; clock tree, macros, pins and outline kept | 99 cells added, 0 moved, resized or removed; `frozen` passes; 8 macros unchanged (own check); setup +1.856 ns, hold +0.052 ns | revision B run 1, ECO stage of e54f819 |
 | sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL in the run itself: 25 checks pass, `electrical` open; `antenna`, `routing` and `drc` failed only on pending rows with nothing left under them, since removed | route run 4, commit 46a8f8a |
 
 What is closed:
@@ -76,13 +80,18 @@ What is open (also in `signoff/pending`):
 * Clock tree at the slow corner: clk_core skew 0.477 ns (target 0.4 ns) and lane 0's gated
   branch +0.202 ns (target 0.2 ns). The lane gates now hang at one level; the spread of the
   ungated leaves is what remains.
-* Revision B: RTL and bench patches, model cases and the ECO layout script are in; its
-  layout on route run 4 and its sign-off run are not finished. The views of revision B are
-  not committed.
+* Revision B: its sign-off run is open on the slew misses (205 pins), and its clock check
+  misses at the slow corner as the base does. Its routed loop slack was not reported, and
+  the committed views of both revisions have not yet been judged by `[[rebuilt]]`
+  (`runs/eco_run1.rst`).
+* Release 1.0 has not been made: `signoff run --release` was not run, since both revisions
+  have open items.
 * The SRAM macros have a typical Liberty view only, so every figure through them is an
   estimate.
 * `make signoff` ran whole from a clean clone for the base revision (route run 4, 104
-  minutes); its revision B part stopped at once in that checkout (`runs/route_run4.rst`).
+  minutes); its revision B part stopped at once in that checkout, and revision B was then
+  built and signed off with the same targets in that clone (`runs/route_run4.rst`,
+  `runs/eco_run1.rst`). No single clean run of both revisions has been made.
 
 ## Layout of the repository
 
