@@ -81,8 +81,9 @@ What is open (also in `signoff/pending`):
   branch +0.202 ns (target 0.2 ns). The lane gates now hang at one level; the spread of the
   ungated leaves is what remains.
 * Revision B: its sign-off run is open on the slew misses (205 pins), and its clock check
-  misses at the slow corner as the base does. Its routed loop slack was not reported, and
-  the committed views of both revisions have not yet been judged by `[[rebuilt]]`
+  misses at the slow corner as the base does. Its routed loop slack was not reported, .
+  The committed views of both revisions equal the built ones (`signoff run --only rebuilt`,
+  6 of 6 items each, commit 1d01d86); the whole runs above predate those entries
   (`runs/eco_run1.rst`).
 * Release 1.0 has not been made: `signoff run --release` was not run, since both revisions
   have open items.
