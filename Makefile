@@ -24,7 +24,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 stage = flow/run_stage.sh $(1) "$(2)"
 after = $(BUILD_DIR)/$(1).inputs
 
-STAGES := kit synth floorplan pdn scan global place cts groute droute final extract gds
+STAGES := kit synth floorplan pdn scan global place cts groute droute elec final extract gds
 .PHONY: $(STAGES) report views image layout-image ci-flow check-floorplan clean-flow flow
 
 kit:
@@ -58,8 +58,13 @@ groute: cts
 droute: groute
 	$(call stage,droute,$(call after,groute) flow/droute.tcl flow/route_procs.tcl flow/clock_skew.tcl $(COMMON)) $(OPENROAD) flow/droute.tcl
 
-final: droute
-	$(call stage,final,$(call after,droute) flow/final.tcl $(COMMON)) $(OPENROAD) flow/final.tcl
+# electrical repair rounds on extracted routes
+elec: droute
+	$(call stage,elec,$(call after,droute) flow/elec.sh flow/elec.tcl flow/extract.tcl flow/route_procs.tcl flow/clock_skew.tcl flow/clock_trim.tcl $(COMMON)) \
+	  flow/elec.sh clock
+
+final: elec
+	$(call stage,final,$(call after,elec) flow/final.tcl $(COMMON)) $(OPENROAD) flow/final.tcl
 
 # parasitics at the three extraction corners, for the final timing and the hand-off views
 extract: final

@@ -25,7 +25,9 @@ proc extract_both {tag} {
 
 # leaves
 # A leaf is a clock buffer that drives register clock pins or an SRAM clk0 pin, and no
-# other clock buffer. Its root is the clock port or the clock gate above it.
+# other clock buffer. Its root is the clock port or the clock gate above it. With
+# mixed_leaves set, a buffer that drives another clock buffer besides its sinks counts too.
+set mixed_leaves 0
 proc sink_pin {iterm} {
   set master [[$iterm getInst] getMaster]
   set pin [[$iterm getMTerm] getName]
@@ -72,7 +74,7 @@ proc leaves {} {
         incr buffers
       }
     }
-    if {[llength $times] && !$buffers} {
+    if {[llength $times] && (!$buffers || $::mixed_leaves)} {
       set mean [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
       lappend result [list $inst [root_of $net] $mean $sinks]
     }

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_stage route
+load_stage elec
 
 # The database and the DEF are written before any extraction, which drops the router's patches.
 save_stage 6_final

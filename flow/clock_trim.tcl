@@ -1,0 +1,117 @@
+# Clock tree trim on the extracted route, sourced by the electrical repair stage
+
+source [file join [file dirname [info script]] clock_skew.tcl]
+
+# At route run 4 the ungated clk_core registers spread by 0.477 ns at the slow corner. The
+# late end hung under two branch buffers, one whose net ran 1,311 um round a pair bank
+# (0.57 ns edge) and one driving 20 leaf buffers (0.50 ns edge), and lane 0's gated branch
+# was 0.202 ns after the ungated mean. The late leaves of such a branch move to a copy of
+# its buffer placed among them, and a late clock gate takes the four-times size. The early
+# leaves are delayed as in the detailed-route stage.
+set clone_buffers 0
+proc clone_late_branches {leaf_list target} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set by_parent {}
+  foreach leaf $leaf_list {
+    lassign $leaf inst root mean sinks
+    if {$root ne "clk_core"} { continue }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    dict lappend by_parent [[$driver getInst] getName] [list $inst $mean]
+  }
+  set touched {}
+  dict for {parent_name children} $by_parent {
+    set late {}
+    foreach child $children {
+      if {[lindex $child 1] > $target + 0.12} { lappend late [lindex $child 0] }
+    }
+    if {[llength $late] < 2} { continue }
+    set parent [$block findInst $parent_name]
+    set parent_box [$parent getBBox]
+    if {[llength $late] == [llength $children]} {
+      set by_distance {}
+      foreach inst $late {
+        set box [$inst getBBox]
+        lappend by_distance [list $inst [expr {abs([$box xMin] - [$parent_box xMin]) + abs([$box yMin] - [$parent_box yMin])}]]
+      }
+      set by_distance [lsort -real -decreasing -index 1 $by_distance]
+      set late [lmap entry [lrange $by_distance 0 [expr {[llength $by_distance] / 2 - 1}]] {lindex $entry 0}]
+    }
+    set x 0
+    set y 0
+    foreach inst $late {
+      lassign [$inst getLocation] leaf_x leaf_y
+      incr x $leaf_x
+      incr y $leaf_y
+    }
+    set name clk_clone_[incr ::clone_buffers]
+    set clone [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect [[$parent findITerm A] getNet]
+    [$clone findITerm X] connect $net
+    foreach inst $late {
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $net
+    }
+    $clone setLocation [expr {$x / [llength $late]}] [expr {$y / [llength $late]}]
+    $clone setPlacementStatus PLACED
+    lappend touched $parent $clone
+    puts "skew: $name takes [llength $late] of [llength $children] leaves of $parent_name"
+  }
+  return $touched
+}
+
+proc upsize_late_gates {target} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__s?dlclkp)_[12]$} $master_name -> family]} { continue }
+    set times {}
+    foreach pin [branch_sinks [[$inst findITerm GCLK] getNet]] {
+      lappend times [arrival $pin]
+    }
+    if {![llength $times]} { continue }
+    set mean [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
+    if {$mean - $target <= 0.12} { continue }
+    replace_cell [get_cells [$inst getName]] ${family}_4
+    lappend touched $inst
+    puts [format "skew: %s to %s_4, branch %+.3f ns from the ungated mean" [$inst getName] $family [expr {$mean - $target}]]
+  }
+  return $touched
+}
+proc branch_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    if {[sink_pin $iterm]} {
+      lappend found $iterm
+    } elseif {[string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend found {*}[branch_sinks [[[$iterm getInst] findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+# The plan is made on the arrivals before any change. The cells returned are those whose
+# nets lost pins and are to be routed again.
+proc trim_clock_tree {} {
+  # At route run 4 the four earliest leaves (0.21 to 0.25 ns early) each drove one more
+  # clock buffer besides their registers, and the detailed-route stage had left them alone.
+  set ::mixed_leaves 1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_skew_(\d+)$} [$inst getName] -> index] && $index > $::skew_buffers} {
+      set ::skew_buffers $index
+    }
+  }
+  set leaf_list [leaves]
+  set target [ungated_mean $leaf_list]
+  report_leaves
+  set plan [skew_plan]
+  insert_skew_buffers $plan
+  upsize_late_gates $target
+  return [clone_late_branches $leaf_list $target]
+}

@@ -1,0 +1,154 @@
+# srp electrical repair on the extracted route, one round (ELEC_ROUND)
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] route_procs.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
+
+set round $::env(ELEC_ROUND)
+set trim [expr {$round == 1 && $::env(ELEC_CLOCK) eq "clock"}]
+set reports $build_dir/reports
+set ::clock_tree_built 1
+read_corners
+read_db $build_dir/elec.odb
+exclude_cells
+read_constraints
+read_spef -corner slow $build_dir/elec_max.spef
+read_spef -corner fast $build_dir/elec_min.spef
+
+set block [ord::get_db_block]
+
+# Routing of the nets without wires, then of the nets in the route's violations
+# A resized or moved cell can come to lie under another net's met1 wires, which an
+# incremental route does not rip up. The nets that the violation report names lose their
+# wires and are routed again.
+proc route_clear {} {
+  global reports round
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    route_design
+    set names {}
+    set report [open $reports/route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+      if {![regexp {^\s*srcs:} $line]} { continue }
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set names $name 1
+      }
+    }
+    close $report
+    set cleared 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL"} { error "elec: net $name of the violation report not found" }
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    puts "elec: round $round, route pass $pass, $cleared nets in violations cleared"
+    if {!$cleared} { return }
+  }
+  route_design
+}
+
+# misses on the routed wires
+proc report_state {tag} {
+  global reports round
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts [format "elec: round %d %s, %d pins over the slew limit, %d over the capacitance limit" \
+    $round $tag $slew $capacitance]
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators > $reports/elec_${round}_$tag.rpt
+  return [expr {$slew + $capacitance}]
+}
+set misses [report_state before]
+set marker [open $build_dir/elec_misses.txt w]
+puts $marker $misses
+close $marker
+report_leaves
+if {!$misses && !$trim} {
+  puts "elec: round $round, nothing to repair"
+  exit 0
+}
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+# The repair reads the extracted wires. A resized driver keeps its net's wires, and a new
+# repeater's nets get no parasitics until the next extraction (EST-0027), so the margins
+# keep room for the reroute.
+remove_fill
+global_route -start_incremental
+set rerouted {}
+if {$trim} {
+  set rerouted [trim_clock_tree]
+}
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
+
+# changed cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set added 0
+set changed_names {}
+foreach inst $changed {
+  dict set changed_names [$inst getName] 1
+  if {![dict exists $masters [$inst getName]]} { incr added }
+}
+puts "elec: round $round, [expr {[llength $changed] - $added}] cells resized, $added added"
+
+# Only the changed cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# routing of the changed cells' nets only
+# Fill goes in after the route, as the cells that moved need free sites around their pins.
+set nets {}
+foreach inst [concat $changed $rerouted] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "elec: round $round, [dict size $nets] nets to reroute"
+global_route -end_incremental
+route_clear
+
+# antennas on the changed nets
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set antenna_nets [check_antennas]
+  puts "elec: round $round, antenna pass $pass, $antenna_nets nets over the antenna ratio"
+  if {!$antenna_nets} { break }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  route_clear
+}
+check_antennas -report_file $reports/elec_antennas_$round.rpt
+place_fill
+save_stage elec
