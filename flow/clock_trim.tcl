@@ -29,9 +29,11 @@ proc clone_late_branches {leaf_list target} {
     if {[llength $late] < 2} { continue }
     set parent [$block findInst $parent_name]
     set parent_box [$parent getBBox]
-    if {[llength $late] == [llength $children]} {
+    # A branch whose leaves are nearly all late is overloaded, and the copy takes the half
+    # of its leaves farthest from it.
+    if {[llength $late] * 4 > [llength $children] * 3} {
       set by_distance {}
-      foreach inst $late {
+      foreach inst [lmap child $children {lindex $child 0}] {
         set box [$inst getBBox]
         lappend by_distance [list $inst [expr {abs([$box xMin] - [$parent_box xMin]) + abs([$box yMin] - [$parent_box yMin])}]]
       }
@@ -96,8 +98,7 @@ proc branch_sinks {net} {
   return $found
 }
 
-# The plan is made on the arrivals before any change. The cells returned are those whose
-# nets lost pins and are to be routed again.
+# The plan is made on the arrivals before any change.
 proc trim_clock_tree {} {
   # At route run 4 the four earliest leaves (0.21 to 0.25 ns early) each drove one more
   # clock buffer besides their registers, and the detailed-route stage had left them alone.

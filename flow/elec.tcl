@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] route_procs.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
 
 set round $::env(ELEC_ROUND)
+set last_round $::env(ELEC_LAST)
 set trim [expr {$round == 1 && $::env(ELEC_CLOCK) eq "clock"}]
 set reports $build_dir/reports
 set ::clock_tree_built 1
@@ -16,39 +17,6 @@ read_spef -corner slow $build_dir/elec_max.spef
 read_spef -corner fast $build_dir/elec_min.spef
 
 set block [ord::get_db_block]
-
-# Routing of the nets without wires, then of the nets in the route's violations
-# A resized or moved cell can come to lie under another net's met1 wires, which an
-# incremental route does not rip up. The nets that the violation report names lose their
-# wires and are routed again.
-proc route_clear {} {
-  global reports round
-  set block [ord::get_db_block]
-  for {set pass 1} {$pass <= 4} {incr pass} {
-    route_design
-    set names {}
-    set report [open $reports/route_drc.rpt]
-    foreach line [split [read $report] "\n"] {
-      if {![regexp {^\s*srcs:} $line]} { continue }
-      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-        dict set names $name 1
-      }
-    }
-    close $report
-    set cleared 0
-    foreach name [dict keys $names] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-      if {$net eq "NULL"} { error "elec: net $name of the violation report not found" }
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-    puts "elec: round $round, route pass $pass, $cleared nets in violations cleared"
-    if {!$cleared} { return }
-  }
-  route_design
-}
 
 # misses on the routed wires
 proc report_state {tag} {
@@ -67,6 +35,10 @@ set marker [open $build_dir/elec_misses.txt w]
 puts $marker $misses
 close $marker
 report_leaves
+if {$round == $last_round} {
+  puts "elec: round $round, check only"
+  exit 0
+}
 if {!$misses && !$trim} {
   puts "elec: round $round, nothing to repair"
   exit 0
@@ -83,12 +55,17 @@ foreach inst [$block getInsts] {
 # keep room for the reroute.
 remove_fill
 global_route -start_incremental
-set rerouted {}
 if {$trim} {
-  set rerouted [trim_clock_tree]
+  trim_clock_tree
 }
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
+
+# The nets of new repeaters have no extracted wires, and the first run on route run 4 left
+# clkbuf_1 repeaters beside their drivers with 460 um hops to route (4.0 ns). A second repair
+# on placement estimates of every net sizes those up before the route.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 
 # changed cells
 set changed {}
@@ -123,32 +100,29 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# routing of the changed cells' nets only
-# Fill goes in after the route, as the cells that moved need free sites around their pins.
-set nets {}
-foreach inst [concat $changed $rerouted] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
-    dict set nets [$net getName] $net
-  }
+# route
+# The block is routed anew on its guides, with new guides for the changed nets, as in the
+# detailed-route stage. Rerouting only the changed nets left about 1,300 shorts and spacing
+# violations on route run 4's database that the router could not clear in 64 iterations,
+# nor after the nets that they named had lost their wires and were routed again.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+  odb::dbWire_destroy [$net getWire]
 }
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "elec: round $round, [dict size $nets] nets to reroute"
 global_route -end_incremental
-route_clear
+place_fill
+route_design
 
-# antennas on the changed nets
+# antennas on the last route, as in the detailed-route stage
 for {set pass 1} {$pass <= 3} {incr pass} {
   set antenna_nets [check_antennas]
   puts "elec: round $round, antenna pass $pass, $antenna_nets nets over the antenna ratio"
   if {!$antenna_nets} { break }
+  remove_fill
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-  route_clear
+  place_fill
+  route_design
 }
 check_antennas -report_file $reports/elec_antennas_$round.rpt
-place_fill
 save_stage elec
