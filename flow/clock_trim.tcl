@@ -26,12 +26,14 @@ proc clone_late_branches {leaf_list target} {
     foreach child $children {
       if {[lindex $child 1] > $target + 0.12} { lappend late [lindex $child 0] }
     }
-    if {[llength $late] < 2} { continue }
+    # Only an overloaded branch is split. A copy placed at the far end of a detour lengthens
+    # the net above it and delays that net's other branches as much as it gains (closure run
+    # 1 on route run 4's database).
+    if {[llength $late] < 2 || [llength $late] * 4 <= [llength $children] * 3} { continue }
     set parent [$block findInst $parent_name]
     set parent_box [$parent getBBox]
-    # A branch whose leaves are nearly all late is overloaded, and the copy takes the half
-    # of its leaves farthest from it.
-    if {[llength $late] * 4 > [llength $children] * 3} {
+    # The copy takes the half of the leaves farthest from the branch buffer.
+    if 1 {
       set by_distance {}
       foreach inst [lmap child $children {lindex $child 0}] {
         set box [$inst getBBox]
@@ -115,4 +117,44 @@ proc trim_clock_tree {} {
   insert_skew_buffers $plan
   upsize_late_gates $target
   return [clone_late_branches $leaf_list $target]
+}
+
+# Second trim, after a full route with the first trim in it
+# A delay buffer left from an earlier trim comes out where its leaf is now late, and early
+# leaves get one as before.
+proc remove_late_delays {leaf_list target} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach leaf $leaf_list {
+    lassign $leaf inst root mean sinks
+    if {$root ne "clk_core" || $mean - $target <= 0.15} { continue }
+    set input [$inst findITerm A]
+    set delay_net [$input getNet]
+    set driver [$delay_net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clk_(skew|trim)_\d+$} [[$driver getInst] getName]]} { continue }
+    if {[llength [$delay_net getITerms]] != 2} { continue }
+    set buffer [$driver getInst]
+    set source [[$buffer findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delay_net
+    $input connect $source
+    incr removed
+    puts [format "skew: delay buffer before %s removed, %+.3f ns from the ungated mean" [$inst getName] [expr {$mean - $target}]]
+  }
+  return $removed
+}
+proc retrim_clock_tree {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_skew_(\d+)$} [$inst getName] -> index] && $index > $::skew_buffers} {
+      set ::skew_buffers $index
+    }
+  }
+  set ::mixed_leaves 1
+  set leaf_list [leaves]
+  set target [ungated_mean $leaf_list]
+  report_leaves
+  set plan [skew_plan]
+  remove_late_delays $leaf_list $target
+  insert_skew_buffers $plan
 }

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 
 set round $::env(ELEC_ROUND)
 set last_round $::env(ELEC_LAST)
-set trim [expr {$round == 1 && $::env(ELEC_CLOCK) eq "clock"}]
+set trim [expr {$round <= 2 && $::env(ELEC_CLOCK) eq "clock"}]
 set reports $build_dir/reports
 set ::clock_tree_built 1
 read_corners
@@ -55,8 +55,10 @@ foreach inst [$block getInsts] {
 # keep room for the reroute.
 remove_fill
 global_route -start_incremental
-if {$trim} {
+if {$trim && $round == 1} {
   trim_clock_tree
+} elseif {$trim} {
+  retrim_clock_tree
 }
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
