@@ -201,3 +201,23 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - 0 router and DRC violations, 0 antenna nets; 205 slew pins
      - 99 cells added, none moved
      - eco_run1.rst
+   * - closure 1, trials 1a and 1b
+     - e11b8e1, route run 4's database
+     - electrical repair, incremental route (stopped at 1,064 and 1,309 violations)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - closure_run1.rst
+   * - closure 1, trial 1c
+     - e11b8e1, route run 4's database
+     - electrical repair and first clock trim, two full routes, stopped in round 3
+     - not read
+     -
+     - not read
+     - routed clean each round
+     - not run; 18 slew pins before round 3; own clock check 0.467 ns at ss
+     -
+     - closure_run1.rst
