@@ -23,7 +23,9 @@ after the lockstep comparison with the first passing RTL (ef742d0) was restored
 (specification, RTL freeze). In the sign-off run of route run 4 every check passes except
 `electrical`: 195 pins break the 0.75 ns slew limit at the slow corner, because the second
 electrical repair crashed OpenROAD on this floorplan and was taken out. The own clock check
-misses its skew targets at the slow corner. Both misses are in `signoff/pending`. Revision B
+misses its skew targets at the slow corner. A new stage after detailed routing repairs slew
+on extracted wires and trims the clock tree (`runs/closure_run1.rst`); its rows were taken
+out of `signoff/pending` for the closing run (route run 5), whose figures are not in yet. Revision B
 (the low-cut ECO, `LOW_CUT` in `CONTROL` bit 2) is built by its own scripts from route run
 4's final database and gives SIGNOFF OPEN in its configuration `srp-eco`: 28 checks pass,
 among them `frozen` (99 cells added, none moved), equivalence and the RTL check against the
@@ -73,15 +75,16 @@ What is closed:
 
 What is open (also in `signoff/pending`):
 
-* Slew: 195 pins over 0.75 ns at the slow corner. The repair at half the limits that route
-  run 3 ran after global routing crashed OpenROAD twice on this floorplan (signal 11 in the
-  timing graph's incremental levelization) and was taken out. A repair on the routed
-  database needs the same command.
+* Slew: 195 pins over 0.75 ns at the slow corner in route run 4, on 31 nets in four classes,
+  most of them repeater hops routed round an SRAM (`runs/slew_classes.rst`). The repair at
+  half the limits crashed because it chained buffers without end at a capacitance margin that
+  no cell meets. The electrical repair stage on the extracted route took the misses from 195
+  to 41 and 18 in two rounds on route run 4's database (`runs/closure_run1.rst`).
 * Clock tree at the slow corner: clk_core skew 0.477 ns (target 0.4 ns) and lane 0's gated
-  branch +0.202 ns (target 0.2 ns). The lane gates now hang at one level; the spread of the
-  ungated leaves is what remains.
+  branch +0.202 ns (target 0.2 ns), mapped in `runs/clock_map.rst`. The first trim on the
+  extracted route fixed the gated branches (+0.147 ns) but left the skew at 0.467 ns.
 * Revision B: its sign-off run is open on the slew misses (205 pins), and its clock check
-  misses at the slow corner as the base does. Its routed loop slack was not reported, .
+  misses at the slow corner as the base does. Its routed loop slack was not reported.
   The committed views of both revisions equal the built ones (`signoff run --only rebuilt`,
   6 of 6 items each, commit 1d01d86); the whole runs above predate those entries
   (`runs/eco_run1.rst`).
