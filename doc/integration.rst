@@ -75,7 +75,7 @@ The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, on 67 horizontal 
 each, 3.2 um wide at a 27.2 um pitch, which run across the whole core and end at its east and
 west edges. The chip's grid must join every strap at both ends, because no metal above met5
 can reach the straps in between. The block's static drop was judged with exactly that feed
-(134 points a net, at the strap ends) at the workload's 109.5 mW, and came to 0.2% of the
+(134 points a net, at the strap ends) with the workload's power (106.8 mW in route run 5), and came to 0.2% of the
 supply. The SRAMs are counted at 5 mW each, so the power and drop figures are estimates.
 
 Views
@@ -116,6 +116,42 @@ Both clock trees are long: at the slow corner the registers are clocked about 3.
 the ``clk_core`` pin, and a chain of clock buffers holds ``clk_reg`` to the same latency so
 that one tester clock can drive both pins in scan shift. The timing views carry these
 latencies.
+
+Figures of the final layout
+---------------------------
+
+These come from route run 5, the run that built both revisions from one checkout. The block
+is not signed off: 12 pins exceed the 0.75 ns slew limit at ss_100C_1v60, and the clk_core
+skew at that corner is 0.437 ns against the 0.4 ns target. Figures through the SRAMs rest on
+their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base revision
+     - revision B
+   * - setup slack, ss_100C_1v60, functional mode
+     - +1.865 ns
+     - ECO_SETUP
+   * - hold slack, ff_n40C_1v95, both modes
+     - +0.064 ns
+     - ECO_HOLD
+   * - clock insertion at the registers, ss (clk_core, clk_reg mean)
+     - 3.47 ns, 3.49 ns
+     - ECO_INSERTION
+   * - clk_core skew at the registers, ss and ff
+     - 0.437 ns, 0.159 ns
+     - ECO_SKEW
+   * - static IR drop, strap-end feed
+     - 0.198% (3.56 mV)
+     - ECO_IR
+   * - power on the workload run (estimate)
+     - 106.8 mW
+     - ECO_POWER
+   * - pins
+     - 179 on the south edge, in the order above
+     - the same
 
 Revision B
 ----------

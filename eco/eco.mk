@@ -61,8 +61,9 @@ eco-mutants: eco-rtl
 	cd $(ECO_SRC) && signoff run signoff/srp.toml --only design,bench,mutants -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff/mutants
 
 # revision B layout: the ECO stage on the base revision's final database, then the base
-# revision's electrical repair, final, extraction, GDS and report stages in the ECO's own
-# build folder.
+# revision's final, extraction, GDS and report stages in the ECO's own build folder. The
+# electrical repair stage is left out, since it routes the whole block anew and would
+# rewrite the frozen base's wires everywhere.
 # The later targets read what eco-layout built, and make signoff runs them in order.
 ECO_BUILD := $(ECO_DIR)/flow
 .PHONY: eco-layout eco-report eco-views eco-signoff eco-macros eco-own-checks
@@ -70,7 +71,7 @@ ECO_BUILD := $(ECO_DIR)/flow
 eco-layout: final eco-synth
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	ECO_BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
-	BUILD_DIR=$(ECO_BUILD) flow/elec.sh 2>&1 | tee $(ECO_BUILD)/logs/elec.log
+	cp $(ECO_BUILD)/route.odb $(ECO_BUILD)/elec.odb
 	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/final.log
 	for corner in min nom max; do \
 	  EXTRACT_CORNER=$$corner BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/extract.tcl > $(ECO_BUILD)/logs/extract_$$corner.log 2>&1 || exit 1; \

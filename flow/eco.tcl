@@ -299,13 +299,14 @@ global_route -end_incremental
 route_design
 
 # antennas
-# The diodes need free sites, so the decap and fill cells within 25 um of each gate that
-# breaks the ratio give way first, and the gaps left over are filled again.
+# The diodes need free sites, so the decap and fill cells within 50 um and two rows of each
+# gate that breaks the ratio give way first, and the gaps left over are filled again. With
+# 25 um and one row, a diode found no site on route run 5's denser repaired layout (DPL-0036).
 proc free_sites_near {inst} {
   set block [ord::get_db_block]
   set box [$inst getBBox]
-  set reach 25000
-  set row_height 2720
+  set reach 50000
+  set row_height 5440
   set removed 0
   foreach other [$block getInsts] {
     set name [[$other getMaster] getName]

@@ -5,7 +5,7 @@ One row per run that decided something. Slack is at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold), with placement parasitics and ideal clocks unless the stage says
 otherwise. Area is the standard-cell design area that OpenROAD reports after the stage.
 For a routed run, slack is the sign-off command's, with extracted parasitics, and DRC is
-its klayout deck run. ``signoff.csv`` holds the main figures of route run 4's sign-off run,
+its klayout deck run. ``signoff.csv`` holds the main figures of route run 5's sign-off runs,
 written by ``signoff run signoff/srp.toml --record``; later runs are compared with it.
 
 .. list-table::
@@ -221,3 +221,13 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - not run; 18 slew pins before round 3; own clock check 0.467 ns at ss
      -
      - closure_run1.rst
+   * - route 5
+     - e11b8e1, flow of 3ca4def
+     - GDS and the whole sign-off run, both modes, with revision B in the same ``make signoff``
+     - +1.865 (both modes)
+     - 0
+     - +0.064 (both modes)
+     - 0 on every layer (12.89%)
+     - 0 router and DRC violations, 0 antenna nets; 12 slew pins
+     - 436,882 um2 of cells, 5.45 mm2 die
+     - route_run5.rst
