@@ -298,60 +298,17 @@ foreach net $changed_nets {
 global_route -end_incremental
 route_design
 
-# antennas
-# The diodes need free sites, so the decap and fill cells within 50 um and two rows of each
-# gate that breaks the ratio give way first, and the gaps left over are filled again. With
-# 25 um and one row, a diode found no site on route run 5's denser repaired layout (DPL-0036).
-proc free_sites_near {inst} {
-  set block [ord::get_db_block]
-  set box [$inst getBBox]
-  set reach 50000
-  set row_height 5440
-  set removed 0
-  foreach other [$block getInsts] {
-    set name [[$other getMaster] getName]
-    if {![string match sky130_fd_sc_hd__decap_* $name] && ![string match sky130_fd_sc_hd__fill_* $name]} { continue }
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} { continue }
-    if {[$other_box yMax] < [$box yMin] - $row_height || [$other_box yMin] > [$box yMax] + $row_height} { continue }
-    odb::dbInst_destroy $other
-    incr removed
-  }
-  return $removed
-}
+# antennas, as in the detailed-route stage
+# Route run 5's revision B stopped here twice (DPL-0036) while only the fill near each gate
+# gave way and every other cell was locked, so all fill comes out for the diodes.
 for {set round 1} {$round <= 3} {incr round} {
   set antenna_nets [check_antennas -report_file $reports/eco_antennas_$round.rpt]
   puts "eco: antenna round $round, $antenna_nets nets over the antenna ratio"
   if {!$antenna_nets} { break }
-  set report [open $reports/eco_antennas_$round.rpt]
-  set gates {}
-  foreach line [split [read $report] "\n"] {
-    if {[regexp {^\s*Pin:\s+(\S+)/\S+\s} $line -> name]} { dict set gates $name 1 }
-  }
-  close $report
-  set removed 0
-  foreach name [dict keys $gates] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\/ /} $name]] }
-    if {$inst eq "NULL"} { error "eco: antenna gate $name not found" }
-    incr removed [free_sites_near $inst]
-  }
-  puts "eco: $removed decap and fill cells removed beside [dict size $gates] gates"
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  remove_fill
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  filler_placement -prefix ECO_FILL_${round}_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-  global_connect
+  place_fill
   route_design
 }
 check_antennas -report_file $reports/route_antennas.rpt

@@ -48,7 +48,7 @@ ECO stage from route run 5's final database. ECO_STATUS
 | loop slack | the phasor loop closes, the accumulate path keeps 1.5 ns for the low-cut change | loop +2.423 ns, accumulate +3.547 ns at the worst lane (ss, extracted) | ECO_LOOP |
 | ECO size | at most 300 cells added or moved; clock tree, macros, pins and outline kept | | ECO_SIZE |
 | sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 28 checks pass, `electrical` and `rebuilt` failed | ECO_VERDICT |
-| release | `signoff run --release` | RELEASE_BASE | RELEASE_ECO |
+| release | `signoff run --release` | SIGNOFF FAIL: 30 checks pass, `rebuilt` among them; `electrical` fails as an open item | RELEASE_ECO |
 
 Every figure in the table is from route run 5: the base revision's sign-off run, its flow
 report and own checks at commit 3ca4def, and revision B's in the same `make signoff`.
