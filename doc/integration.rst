@@ -121,8 +121,8 @@ Figures of the final layout
 ---------------------------
 
 These come from route run 5, the run that built both revisions from one checkout. The block
-is not signed off: 12 pins exceed the 0.75 ns slew limit at ss_100C_1v60, and the clk_core
-skew at that corner is 0.437 ns against the 0.4 ns target. Figures through the SRAMs rest on
+is not signed off: 12 pins exceed the 0.75 ns slew limit at ss_100C_1v60 (26 in revision B),
+and the clk_core skew at that corner is 0.437 ns against the 0.4 ns target (0.443 ns). Figures through the SRAMs rest on
 their typical-only views and are estimates.
 
 .. list-table::
@@ -133,22 +133,22 @@ their typical-only views and are estimates.
      - revision B
    * - setup slack, ss_100C_1v60, functional mode
      - +1.865 ns
-     - ECO_SETUP
+     - +1.858 ns
    * - hold slack, ff_n40C_1v95, both modes
      - +0.064 ns
-     - ECO_HOLD
+     - +0.065 ns
    * - clock insertion at the registers, ss (clk_core, clk_reg mean)
      - 3.47 ns, 3.49 ns
-     - ECO_INSERTION
+     - 3.47 ns, 3.50 ns
    * - clk_core skew at the registers, ss and ff
      - 0.437 ns, 0.159 ns
-     - ECO_SKEW
+     - 0.443 ns, 0.161 ns
    * - static IR drop, strap-end feed
      - 0.198% (3.56 mV)
-     - ECO_IR
+     - 0.198% (3.56 mV)
    * - power on the workload run (estimate)
      - 106.8 mW
-     - ECO_POWER
+     - 106.9 mW
    * - pins
      - 179 on the south edge, in the order above
      - the same

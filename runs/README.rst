@@ -231,3 +231,13 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - 0 router and DRC violations, 0 antenna nets; 12 slew pins
      - 436,882 um2 of cells, 5.45 mm2 die
      - route_run5.rst
+   * - revision B run 2
+     - e11b8e1 with ``eco/low_cut.patch``, ECO stage of a9e8743 on route run 5
+     - ECO layout, GDS, views and the whole sign-off run of ``srp-eco`` (SIGNOFF OPEN)
+     - +1.858 (both modes)
+     - 0
+     - +0.065 (both modes)
+     - incremental
+     - 0 router and DRC violations, 0 antenna nets; 26 slew pins
+     - 99 cells added, none moved
+     - route_run5.rst

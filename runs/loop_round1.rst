@@ -165,13 +165,14 @@ its final database):
    * - loop, phasor to phasor
      - 0, 1, 2
      - 2.423, 2.961, 3.123
-     - ECO_LOOP
+     - 2.423, 2.961, 3.123
    * - accumulate, copy to term
      - 0, 1, 2
      - 4.363, 4.288, 3.547
-     - ECO_ACC
+     - 3.993, 3.980, 3.230
 
-The accumulate path keeps more than the 1.5 ns that the low-cut change needs in both.
+The accumulate path keeps more than the 1.5 ns that the low-cut change needs in both. The
+change costs the accumulate path 0.32 to 0.37 ns and leaves the loop as it was.
 
 Not checked
 -----------

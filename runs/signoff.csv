@@ -1,21 +1,21 @@
 name,figure,value
 srp-base,bench_frame_cycles,926917
-srp-base,cell_area_um2,435282
+srp-base,cell_area_um2,436882
 srp-base,core_area_um2,5.34875e+06
 srp-base,die_area_um2,5.44982e+06
 srp-base,die_aspect,1.58836
 srp-base,excepted_endpoints,3190
 srp-base,exceptions,22
-srp-base,hold_slack_ns,0.049133
+srp-base,hold_slack_ns,0.064351
 srp-base,max_delays_ns,33.333
 srp-base,period_ns,13.333
-srp-base,power_mw,106.65
-srp-base,setup_slack_ns,1.85642
+srp-base,power_mw,106.841
+srp-base,setup_slack_ns,1.86454
 srp-base,synth_cells,60612
 srp-base,timed_endpoints,21451
-srp-base,wire_length_um,1.95991e+06
+srp-base,wire_length_um,1.96125e+06
 srp-eco,bench_frame_cycles,926917
-srp-eco,cell_area_um2,436087
+srp-eco,cell_area_um2,437739
 srp-eco,core_area_um2,5.34875e+06
 srp-eco,die_area_um2,5.44982e+06
 srp-eco,die_aspect,1.58836
@@ -24,11 +24,11 @@ srp-eco,eco_cells_removed,0
 srp-eco,eco_cells_resized,0
 srp-eco,excepted_endpoints,3196
 srp-eco,exceptions,22
-srp-eco,hold_slack_ns,0.052326
+srp-eco,hold_slack_ns,0.06496
 srp-eco,max_delays_ns,33.333
 srp-eco,period_ns,13.333
-srp-eco,power_mw,106.693
-srp-eco,setup_slack_ns,1.85632
+srp-eco,power_mw,106.883
+srp-eco,setup_slack_ns,1.85784
 srp-eco,synth_cells,60203
 srp-eco,timed_endpoints,21463
-srp-eco,wire_length_um,1.96912e+06
+srp-eco,wire_length_um,1.97015e+06

@@ -26,32 +26,41 @@ views were those of route run 4 until this run had built new ones; they are comm
 and `rebuilt` passes on them. The own clock check misses its skew target at the slow corner
 (0.437 ns against 0.4 ns). Both misses have had three attempts each and stay open in
 `signoff/pending`. Revision B (the low-cut ECO, `LOW_CUT` in `CONTROL` bit 2) is built by its
-ECO stage from route run 5's final database. ECO_STATUS
+ECO stage from route run 5's final database. Its part of that `make signoff` stopped in the
+ECO stage's antenna round (a diode found no site); with the antenna rounds of the
+detailed-route stage it was built again in the same clone and gives SIGNOFF OPEN in its
+configuration `srp-eco`: 29 checks pass, among them `frozen` (99 cells added, none moved,
+resized or removed), equivalence, the RTL check against the patched RTL and `rebuilt`, and
+`electrical` is open with 26 slew pins. Fourteen of them are revision B's own: the ECO's
+small gates (`eco_request_idle`, `eco_term_cut_gate`, `eco_address_control`) drive long nets
+to their first repeaters, up to 1.134 ns. No release has been made.
 
 | target | specification | base revision | revision B |
 |---|---|---|---|
-| core clock at ss_100C_1v60, setup | 13.333 ns, 0.4 ns uncertainty, 5% OCV | WNS +1.865 ns, TNS 0, both modes met at every corner (`slack`) | ECO_SETUP |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.064 ns, both modes (`slack`) | ECO_HOLD |
-| scan shift | 50 ns, one tester clock on both clock pins | setup +14.143 ns, hold met at every corner | ECO_SHIFT |
-| register-port clock | 20 ns, asynchronous | met; crossings bounded, each with its listed scheme | ECO_CROSS |
-| throughput | at most 1,200,000 cycles a frame | 926,917 cycles (`bench_frame_cycles`) | ECO_CYCLES |
+| core clock at ss_100C_1v60, setup | 13.333 ns, 0.4 ns uncertainty, 5% OCV | WNS +1.865 ns, TNS 0, both modes met at every corner (`slack`) | +1.858 ns, both modes met at every corner |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.064 ns, both modes (`slack`) | +0.065 ns, both modes |
+| scan shift | 50 ns, one tester clock on both clock pins | setup +14.143 ns, hold met at every corner | setup +14.127 ns, hold met at every corner |
+| register-port clock | 20 ns, asynchronous | met; crossings bounded, each with its listed scheme | met, the same crossings |
+| throughput | at most 1,200,000 cycles a frame | 926,917 cycles (`bench_frame_cycles`) | 926,917 cycles, with the low-cut runs of its bench |
 | lockstep | every output, every cycle, sustained workload | passes against the first passing RTL ef742d0 (1,855,123 cycles) | `LOW_CUT` clear: passes against ef742d0 and against the frozen RTL (1,855,123 cycles) |
 | die outline | 5,395,000 to 5,480,000 um2, aspect 1.55 to 1.65 | 2942.16 x 1852.32 um, 5,449,822 um2, aspect 1.588 (`goals`) | the same (`frozen`) |
-| pins | south edge, frozen order | all on the south edge in order (floorplan check) | ECO_PINS |
-| cells | planned 37,000, ceiling 74,000 | 60,612 synthesized, 66,581 placed | ECO_CELLS |
-| DRC, LVS, antennas, routing | clean | all clean, 0 router violations | ECO_DRC |
-| slew | 0.75 ns | 12 pins over at ss, worst 0.836 ns (195 in route run 4) | ECO_SLEW |
-| static IR drop | 3% per rail, fed at the met5 strap ends | 0.198% (3.56 mV) | ECO_IR |
-| power | | 106.8 mW on the workload run, SRAMs at 5 mW each (estimate) | ECO_POWER |
-| clock tree | skew 0.4 ns, gated branches 0.2 ns, SRAM pins 0.4 ns, insertion 4.5 ns | ss skew 0.437 ns (ff 0.159 ns), lane 0's branch +0.161 ns, insertion 3.71 ns at most | ECO_CLOCK |
-| scan | full scan, 8 chains | 4,573 flops, every chain shifts in the final netlist | ECO_SCAN |
-| loop slack | the phasor loop closes, the accumulate path keeps 1.5 ns for the low-cut change | loop +2.423 ns, accumulate +3.547 ns at the worst lane (ss, extracted) | ECO_LOOP |
-| ECO size | at most 300 cells added or moved; clock tree, macros, pins and outline kept | | ECO_SIZE |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 28 checks pass, `electrical` and `rebuilt` failed | ECO_VERDICT |
-| release | `signoff run --release` | SIGNOFF FAIL: 30 checks pass, `rebuilt` among them; `electrical` fails as an open item | RELEASE_ECO |
+| pins | south edge, frozen order | all on the south edge in order (floorplan check) | unchanged (`frozen`, floorplan check) |
+| cells | planned 37,000, ceiling 74,000 | 60,612 synthesized, 66,581 placed | 60,203 synthesized, 66,711 placed |
+| DRC, LVS, antennas, routing | clean | all clean, 0 router violations | all clean, 0 router violations |
+| slew | 0.75 ns | 12 pins over at ss, worst 0.836 ns (195 in route run 4) | 26 pins over at ss, worst 1.134 ns: the base's 12 and 14 on the ECO's own nets |
+| static IR drop | 3% per rail, fed at the met5 strap ends | 0.198% (3.56 mV) | 0.198% (3.56 mV) |
+| power | | 106.8 mW on the workload run, SRAMs at 5 mW each (estimate) | 106.9 mW (estimate) |
+| clock tree | skew 0.4 ns, gated branches 0.2 ns, SRAM pins 0.4 ns, insertion 4.5 ns | ss skew 0.437 ns (ff 0.159 ns), lane 0's branch +0.161 ns, insertion 3.71 ns at most | ss skew 0.443 ns (ff 0.161 ns), lane 0's branch +0.159 ns, insertion 3.72 ns at most |
+| scan | full scan, 8 chains | 4,573 flops, every chain shifts in the final netlist | 4,575 flops, every chain shifts |
+| loop slack | the phasor loop closes, the accumulate path keeps 1.5 ns for the low-cut change | loop +2.423 ns, accumulate +3.547 ns at the worst lane (ss, extracted) | loop +2.423 ns, accumulate +3.230 ns at the worst lane |
+| ECO size | at most 300 cells added or moved; clock tree, macros, pins and outline kept | | 99 cells added, none moved, resized or removed; clock tree, pins, order and outline kept (`frozen`); 8 macros unchanged (own check) |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 28 checks pass, `electrical` and `rebuilt` failed | SIGNOFF OPEN: 29 checks pass, `electrical` open |
+| release | `signoff run --release` | SIGNOFF FAIL: 30 checks pass, `rebuilt` among them; `electrical` fails as an open item | not ended at this commit |
 
-Every figure in the table is from route run 5: the base revision's sign-off run, its flow
-report and own checks at commit 3ca4def, and revision B's in the same `make signoff`.
+Every figure in the table is from route run 5 (`runs/route_run5.rst`): the base revision's
+sign-off run, flow report and own checks in the `make signoff` at commit 3ca4def, and
+revision B's from its part run again in the same clone at commit a9e8743, on the same base
+database.
 
 What is closed:
 
@@ -82,7 +91,16 @@ What is open (also in `signoff/pending`):
   Three attempts: the detailed-route stage's trim (0.477 ns), the electrical repair's first
   trim with four-times clock gates, a split branch and the leaves that drive a further buffer
   (0.422 ns), and its second trim after a full route (0.437 ns). The gated branches now pass.
-* Release 1.0 has not been made: the `--release` runs fail on the open items above.
+* Revision B's own slew misses: 14 pins on the nets of three ECO gates of the smallest size,
+  which drive long nets to their first repeaters (worst `eco_write_decode/B`, 1.134 ns). The
+  ECO stage places its gates in fill runs near the registers they serve and sizes none of
+  them; sizing those drivers up is the fix, and it has not been made. Its clock skew at the
+  slow corner is 0.443 ns, 0.006 ns above the base's, from the two new flops on an
+  existing leaf and the rerouted nets.
+* The single `make signoff` did not build revision B: its ECO stage stopped on a diode
+  placement, and revision B was built and signed off again after the fix.
+* Release 1.0 has not been made. The `--release` run of the base revision fails on
+  `electrical` as an open item (30 checks pass, `rebuilt` among them).
 * The SRAM macros have a typical Liberty view only, so every figure through them is an
   estimate.
 
