@@ -179,8 +179,10 @@ Release runs
 
 * base revision: SIGNOFF FAIL, 30 checks pass (``rebuilt`` 6 of 6 among them), ``electrical``
   fails as an open item.
-* revision B: the run had not ended when this record was written; its verdict follows in
-  the next commit.
+* revision B (run in its patched tree): SIGNOFF FAIL, 30 checks pass (``frozen``, ``goals``
+  and ``rebuilt`` among them), ``electrical`` fails as an open item.
+
+Release 1.0 was not made, because both revisions have open items.
 
 Not checked
 -----------

@@ -55,7 +55,7 @@ to their first repeaters, up to 1.134 ns. No release has been made.
 | loop slack | the phasor loop closes, the accumulate path keeps 1.5 ns for the low-cut change | loop +2.423 ns, accumulate +3.547 ns at the worst lane (ss, extracted) | loop +2.423 ns, accumulate +3.230 ns at the worst lane |
 | ECO size | at most 300 cells added or moved; clock tree, macros, pins and outline kept | | 99 cells added, none moved, resized or removed; clock tree, pins, order and outline kept (`frozen`); 8 macros unchanged (own check) |
 | sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 28 checks pass, `electrical` and `rebuilt` failed | SIGNOFF OPEN: 29 checks pass, `electrical` open |
-| release | `signoff run --release` | SIGNOFF FAIL: 30 checks pass, `rebuilt` among them; `electrical` fails as an open item | not ended at this commit |
+| release | `signoff run --release` | SIGNOFF FAIL: 30 checks pass, `rebuilt` among them; `electrical` fails as an open item | SIGNOFF FAIL: 30 checks pass, `frozen` and `rebuilt` among them; `electrical` fails as an open item |
 
 Every figure in the table is from route run 5 (`runs/route_run5.rst`): the base revision's
 sign-off run, flow report and own checks in the `make signoff` at commit 3ca4def, and
@@ -99,8 +99,8 @@ What is open (also in `signoff/pending`):
   existing leaf and the rerouted nets.
 * The single `make signoff` did not build revision B: its ECO stage stopped on a diode
   placement, and revision B was built and signed off again after the fix.
-* Release 1.0 has not been made. The `--release` run of the base revision fails on
-  `electrical` as an open item (30 checks pass, `rebuilt` among them).
+* Release 1.0 has not been made. The `--release` runs of both revisions fail only on
+  `electrical` as an open item (30 checks pass in each, `rebuilt` among them).
 * The SRAM macros have a typical Liberty view only, so every figure through them is an
   estimate.
 
