@@ -151,22 +151,29 @@ own-checks:
 
 # Every stage from the checkout to GDS, the hand-off views, the sign-off command and the own
 # checks, for the base revision and then revision B, with the wall time of each part in
-# build/signoff_time.txt
+# build/signoff_time.txt. The base revision's sign-off and own checks run beside revision B's
+# ECO stage, which reads only the base revision's final database.
 signoff:
 	mkdir -p build
 	start=$$(date +%s); status=0; \
 	$(MAKE) flow views || status=1; \
 	flow_done=$$(date +%s); \
-	signoff run signoff/srp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff_done=$$(date +%s); \
-	$(MAKE) own-checks || status=1; \
+	( signoff run signoff/srp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); base=$$?; \
+	  echo "signoff $$(( $$(date +%s) - flow_done )) s" > build/signoff_base_time.txt; \
+	  $(MAKE) own-checks || base=1; \
+	  echo "own checks $$(( $$(date +%s) - flow_done )) s" >> build/signoff_base_time.txt; \
+	  exit $$base ) > build/signoff_base.log 2>&1 & base_job=$$!; \
+	$(MAKE) eco-layout eco-views || status=1; \
+	eco_layout_done=$$(date +%s); \
+	wait $$base_job || status=1; \
+	cat build/signoff_base.log; \
 	base_done=$$(date +%s); \
-	$(MAKE) eco-layout eco-views eco-signoff || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	end=$$(date +%s); \
-	printf 'flow %d s\nsignoff %d s\nown checks %d s\nrevision B %d s\ntotal %d s\nstatus %d\n' \
-	  $$((flow_done - start)) $$((signoff_done - flow_done)) $$((base_done - signoff_done)) $$((end - base_done)) \
-	  $$((end - start)) $$status \
+	{ printf 'flow %d s\n' $$((flow_done - start)); cat build/signoff_base_time.txt; \
+	  printf 'revision B layout %d s\nrevision B sign-off and own checks %d s\ntotal %d s\nstatus %d\n' \
+	  $$((eco_layout_done - flow_done)) $$((end - base_done)) $$((end - start)) $$status; } \
 	  | tee build/signoff_time.txt; \
 	exit $$status
 

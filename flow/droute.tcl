@@ -66,17 +66,7 @@ if {[llength $plan] || $chain || $antenna_nets} {
 # router reads its own wires back and routes only what changed. On route run 1's database 38
 # nets fell to 2 and then 0 in two rounds of about 10 minutes. Wires that extraction has
 # touched can't be read back (DRT-1010), so this comes before any extraction of the last route.
-for {set round 1} {$round <= 3} {incr round} {
-  set antenna_nets [check_antennas]
-  puts "droute: antenna round $round, $antenna_nets nets over the antenna ratio"
-  if {!$antenna_nets} { break }
-  remove_fill
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-  place_fill
-  route_design
-}
-check_antennas -report_file $reports/route_antennas.rpt
+antenna_rounds droute $reports/route_antennas.rpt
 
 # Extraction drops the router's patches from the database, so the route is saved before the
 # last report of the leaves. Route run 3 saved it after, and sign-off found 501 min-area

@@ -229,6 +229,22 @@ foreach net [dict keys $new_nets] {
 }
 puts "eco: [llength $new_cells] cells added, $repeaters of them repeaters, [dict size $taps] taps"
 
+# drive strengths
+# Each new cell that drives a net takes the smallest size of its function whose slew stays
+# under 0.3 ns on every pin of that net, at the slow corner, with the wires estimated from
+# the cells' places. Route run 5's revision B kept the smallest sizes and added 14 slew
+# misses of its own on extracted wires (up to 1.134 ns behind eco_request_idle, a nor2_1),
+# and routed wires came out up to 3.5 times the estimated slew where they detour round a
+# pair bank. Only the ECO's own cells change size; base cells keep theirs.
+set resized [size_drivers $new_cells 0.3 placement]
+set worst_cell {}
+set worst_slew 0.0
+foreach inst $new_cells {
+  set slew [net_slew $inst]
+  if {$slew > $worst_slew} { set worst_slew $slew; set worst_cell [$inst getName] }
+}
+puts [format "eco: %d cells resized, worst estimated slew %.3f ns on the net of %s" [dict size $resized] $worst_slew $worst_cell]
+
 # placement
 # Each new cell takes the nearest run of abutting decap and fill cells that is wide enough
 # for it, within two rows if there is one, else further out. Only those fill cells go, and the rest of the fill and every
@@ -301,15 +317,5 @@ route_design
 # antennas, as in the detailed-route stage
 # Route run 5's revision B stopped here twice (DPL-0036) while only the fill near each gate
 # gave way and every other cell was locked, so all fill comes out for the diodes.
-for {set round 1} {$round <= 3} {incr round} {
-  set antenna_nets [check_antennas -report_file $reports/eco_antennas_$round.rpt]
-  puts "eco: antenna round $round, $antenna_nets nets over the antenna ratio"
-  if {!$antenna_nets} { break }
-  remove_fill
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-  place_fill
-  route_design
-}
-check_antennas -report_file $reports/route_antennas.rpt
+antenna_rounds eco $reports/route_antennas.rpt
 save_stage route

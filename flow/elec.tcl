@@ -30,6 +30,113 @@ proc report_state {tag} {
   report_check_types -max_slew -max_capacitance -violators > $reports/elec_${round}_$tag.rpt
   return [expr {$slew + $capacitance}]
 }
+# Only the changed cells move in legalization.
+proc legalize_changed {changed_names} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Sizing round
+# A full route moves the repeater hops round the pair banks again: at route run 5 the second
+# round's route took the slew misses from 5 to 12 on other nets. The last repair round
+# therefore adds no repeater and moves no unchanged cell. Each driver of a net over the limit
+# less 15% goes up in size on the extracted wires; leaves that the last full route left early
+# get their delay buffers, and hold is repaired; then only the nets of changed and new cells
+# are routed again. Should the router leave violations, the block is routed anew, and the
+# count after that route is the one that the next round reports.
+proc changed_cells {masters} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+proc count_route_violations {} {
+  global reports
+  if {![file exists $reports/route_drc.rpt]} { return 0 }
+  set handle [open $reports/route_drc.rpt]
+  set text [read $handle]
+  close $handle
+  return [regexp -all {violation type} $text]
+}
+proc sizing_round {} {
+  global masters round trim reports
+  set block [ord::get_db_block]
+  remove_fill
+  # pins of each net before the changes, so that a net that gains or loses a pin is routed again
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+  }
+  global_route -start_incremental
+  if {$trim} { retrim_clock_tree }
+  set limit [expr {0.75 * 0.85}]
+  set drivers [slew_drivers $limit]
+  puts "elec: round $round, [llength $drivers] drivers of nets over [format %.3f $limit] ns"
+  set resized [size_drivers $drivers $limit spef]
+  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
+  set changed [changed_cells $masters]
+  set changed_names {}
+  set added 0
+  foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+    if {![dict exists $masters [$inst getName]]} { incr added }
+  }
+  puts "elec: round $round, [dict size $resized] drivers sized, [expr {[llength $changed] - $added}] cells resized, $added added"
+
+  legalize_changed $changed_names
+
+  # the nets of the changed cells lose their wires and are routed again
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+      dict set nets [$net getName] $net
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+      dict set nets $name $net
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "elec: round $round, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  place_fill
+  file delete $reports/route_drc.rpt
+  route_design
+  set violations [count_route_violations]
+  puts "elec: round $round, $violations violations after the incremental route"
+  if {$violations} {
+    puts "elec: round $round, the block is routed anew"
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+      odb::dbWire_destroy [$net getWire]
+    }
+    route_design
+  }
+  antenna_rounds elec $reports/elec_antennas_$round.rpt
+}
+
 set misses [report_state before]
 set marker [open $build_dir/elec_misses.txt w]
 puts $marker $misses
@@ -47,6 +154,13 @@ if {!$misses && !$trim} {
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The last repair round sizes drivers and trims the clock tree, and routes only what changed
+if {$round == $last_round - 1} {
+  sizing_round
+  save_stage elec
+  exit 0
 }
 
 # repair
@@ -70,15 +184,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # changed cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    lappend changed $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
+set changed [changed_cells $masters]
 set added 0
 set changed_names {}
 foreach inst $changed {
@@ -87,20 +193,7 @@ foreach inst $changed {
 }
 puts "elec: round $round, [expr {[llength $changed] - $added}] cells resized, $added added"
 
-# Only the changed cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $changed_names
 
 # route
 # The block is routed anew on its guides, with new guides for the changed nets, as in the
@@ -116,15 +209,5 @@ place_fill
 route_design
 
 # antennas on the last route, as in the detailed-route stage
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set antenna_nets [check_antennas]
-  puts "elec: round $round, antenna pass $pass, $antenna_nets nets over the antenna ratio"
-  if {!$antenna_nets} { break }
-  remove_fill
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-  place_fill
-  route_design
-}
-check_antennas -report_file $reports/elec_antennas_$round.rpt
+antenna_rounds elec $reports/elec_antennas_$round.rpt
 save_stage elec

@@ -6,11 +6,21 @@ set ::clock_tree_built 1
 load_stage cts
 set reports $build_dir/reports
 
-# No electrical repair here. The clock-tree stage repairs slew and capacitance with 20%
-# margins. A second repair at half the limits, which route run 3 had here, crashed twice on
-# the redrawn floorplan (signal 11, deep recursion in the incremental levelization of the
-# timing graph after about 45,000 of 65,816 drivers), and with global-route parasitics it
-# had not finished after 42 minutes.
+# Electrical repair on global-route parasitics
+# The clock-tree stage repairs slew and capacitance on placement estimates, which see a
+# straight wire. Placement splits long wires at 500 um, and a hop that crosses a pair bank is
+# then routed round it at 2 to 2.5 times its length (the slew classes of route run 4), which
+# only a repair on global-route parasitics sees before detailed routing. Its margins are the
+# clock-tree stage's 20%: at 50% the capacitance limit of u_correlator/_1407_/Y (0.002 pF)
+# lies below its single load, and the repair chained clkbuf_1 buffers there until the timing
+# graph's levelization overflowed the stack (signal 11).
+proc report_electrical {tag} {
+  global reports
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts [format "groute: %s, %d pins over the slew limit, %d over the capacitance limit" $tag $slew $capacitance]
+  report_check_types -max_slew -max_capacitance -violators > $reports/groute_electrical_$tag.rpt
+}
 
 # global route
 # Layer adjustments after the closing notes for flat sky130 blocks with SRAMs: met1 and met2
@@ -23,8 +33,18 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_electrical before
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
+
 # timing repair with global-route parasitics
 estimate_parasitics -global_routing
+report_electrical repaired
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -37,6 +57,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+report_electrical timed
 
 # antennas
 # The SRAM views carry a gate area on every input (kit_copies.sh), so their nets are repaired too.

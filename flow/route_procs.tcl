@@ -77,3 +77,106 @@ proc route_design {} {
   }
   error "droute: detailed routing stopped four times on pins without access points"
 }
+
+# Drive strength
+# The next size of a cell's function, or NULL at the largest.
+proc larger_master {master} {
+  if {![regexp {^(sky130_fd_sc_hd__.+)_(\d+)$} [$master getName] -> family size]} { return NULL }
+  foreach next {1 2 4 6 8 12 16} {
+    if {$next <= $size} { continue }
+    set larger [[ord::get_db] findMaster ${family}_$next]
+    if {$larger ne "NULL"} { return $larger }
+  }
+  return NULL
+}
+# the worst slew at the slow corner on any pin of the nets that a cell drives
+proc net_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+# Each cell of the list whose net's worst slew is over the target goes up one size a pass,
+# up to six passes. Wires are estimated from placement each pass (parasitics placement), or
+# kept as read from a SPEF (parasitics spef), where a resized driver keeps its net's
+# parasitics. No cell moves, and none is added. Returns the resized cells' names, each with
+# the slew before and its new master.
+proc size_drivers {insts target parasitics} {
+  set resized {}
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    if {$parasitics eq "placement"} { estimate_parasitics -placement } else { sta::delays_invalid }
+    set changes 0
+    foreach inst $insts {
+      set slew [net_slew $inst]
+      if {$slew <= $target} { continue }
+      set larger [larger_master [$inst getMaster]]
+      if {$larger eq "NULL"} {
+        if {$pass == 1} {
+          puts [format "size: %s at %.3f ns, no larger %s" [$inst getName] $slew [[$inst getMaster] getName]]
+        }
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] [$larger getName]
+      if {![dict exists $resized [$inst getName]]} { dict set resized [$inst getName] [list $slew {}] }
+      dict set resized [$inst getName] [list [lindex [dict get $resized [$inst getName]] 0] [$larger getName]]
+      incr changes
+    }
+    if {!$changes} { break }
+  }
+  if {$parasitics eq "placement"} { estimate_parasitics -placement } else { sta::delays_invalid }
+  set block [ord::get_db_block]
+  dict for {name entry} $resized {
+    lassign $entry before master
+    puts [format "size: %s to %s, slew %.3f -> %.3f ns on its net" $name $master $before [net_slew [$block findInst $name]]]
+  }
+  return $resized
+}
+# Drivers of signal nets whose cells span more than 100 um and whose worst slew is over the
+# limit. A shorter net has met the limit after the first electrical repair round, which adds
+# buffers on the extracted wires.
+proc slew_drivers {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} { continue }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= 100} { continue }
+    set inst [$driver getInst]
+    if {[net_slew $inst] > $limit} { lappend found $inst }
+  }
+  return $found
+}
+
+# Antenna rounds on a routed block: diodes on every net over the ratio, with all fill out so
+# that they find sites, then a route that reads its own wires back and routes what changed.
+# Up to three rounds; the last check's report goes to report_file.
+proc antenna_rounds {tag report_file} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set antenna_nets [check_antennas]
+    puts "$tag: antenna round $round, $antenna_nets nets over the antenna ratio"
+    if {!$antenna_nets} { break }
+    remove_fill
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    place_fill
+    route_design
+  }
+  check_antennas -report_file $report_file
+}
