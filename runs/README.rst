@@ -241,3 +241,13 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - 0 router and DRC violations, 0 antenna nets; 26 slew pins
      - 99 cells added, none moved
      - route_run5.rst
+   * - closure 2
+     - e11b8e1, clock-tree database rebuilt as route run 5's, flow of 8241bf7
+     - global route with electrical repair on global-route parasitics
+     - +1.406 (global-route parasitics)
+     - 0
+     - +0.065
+     - 0 on every layer (12.89% before the repair)
+     - not run; slew pins on global-route parasitics 61 before the repair, 0 after
+     - 48 buffers added, 294 cells resized
+     - closure_run2.rst
