@@ -247,7 +247,7 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - +1.406 (global-route parasitics)
      - 0
      - +0.065
-     - 0 on every layer (12.89% before the repair)
+     - 0 on every layer (12.89% usage); the incremental routes wrote no congestion report
      - not run; slew pins on global-route parasitics 61 before the repair, 0 after
      - 48 buffers added, 294 cells resized
      - closure_run2.rst
