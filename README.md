@@ -135,13 +135,16 @@ with its constraint, macro, supply and floorplan checks and `signoff run --early
 placed database. A run in a fresh clone with an empty HOME passed in 18 minutes at commit
 e61b137 (29 minutes at aa4e51f, before the two halves ran side by side).
 
-`make signoff` rebuilds every stage from the checkout to GDS, writes the hand-off views,
-runs `signoff run signoff/srp.toml` and then the own checks, then builds revision B from the
-base revision's final database (`eco-layout`, `eco-views`), signs it off in the patched copy
-(`signoff run signoff/srp.toml -D variant=eco`, configuration `srp-eco` with its `[frozen]`
-table) and runs the own checks and the macro comparison on it, and records the wall time of
-each part in `build/signoff_time.txt`. Stages run again only when the content of their
-inputs changes. Runs repeat exactly only at one thread count, so `NUM_CORES` is pinned to 8.
+`make signoff` rebuilds every stage from the checkout to GDS and writes the hand-off views.
+It then runs `signoff run signoff/srp.toml` and the own checks on the base revision, and
+beside them builds revision B from the base revision's final database (`eco-layout`,
+`eco-views`). When both are done it signs revision B off in the patched copy (`signoff run
+signoff/srp.toml -D variant=eco`, configuration `srp-eco` with its `[frozen]` table) and runs
+the own checks and the macro comparison on it. The wall time of each part goes to
+`build/signoff_time.txt`. Stages run again only when the content of their inputs changes
+(the thread count is one of those inputs). Runs repeat exactly only at one thread count, so
+`NUM_CORES` is pinned to 8; the closing run gave the sign-off command 7 cores
+(`SIGNOFF_CORES=7`), so that the two parts filled the machine's 15.
 
 The own checks, each seen failing once on a wrong input (`runs/own_checks.rst`):
 
