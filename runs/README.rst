@@ -5,7 +5,7 @@ One row per run that decided something. Slack is at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold), with placement parasitics and ideal clocks unless the stage says
 otherwise. Area is the standard-cell design area that OpenROAD reports after the stage.
 For a routed run, slack is the sign-off command's, with extracted parasitics, and DRC is
-its klayout deck run. ``signoff.csv`` holds the main figures of route run 5's sign-off runs,
+its klayout deck run. ``signoff.csv`` holds the main figures of route run 6's sign-off runs,
 written by ``signoff run signoff/srp.toml --record``; later runs are compared with it.
 
 .. list-table::
