@@ -120,10 +120,12 @@ latencies.
 Figures of the final layout
 ---------------------------
 
-These come from route run 5, the run that built both revisions from one checkout. The block
-is not signed off: 12 pins exceed the 0.75 ns slew limit at ss_100C_1v60 (26 in revision B),
-and the clk_core skew at that corner is 0.437 ns against the 0.4 ns target (0.443 ns). Figures through the SRAMs rest on
-their typical-only views and are estimates.
+These come from route run 6, the run that built both revisions from one checkout in one
+``make signoff`` (release 1.0). No pin exceeds the 0.75 ns slew limit in either revision. The
+clk_core skew at ss_100C_1v60 is 0.758 ns (0.769 ns in revision B) against the 0.4 ns target,
+an open item. Figures through the SRAMs (their clock-to-output and setup, the power that
+they draw, and the insertion delay to their clock pins) rest on their typical-only views and
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -132,22 +134,22 @@ their typical-only views and are estimates.
      - base revision
      - revision B
    * - setup slack, ss_100C_1v60, functional mode
-     - +1.865 ns
-     - +1.858 ns
+     - +1.800 ns
+     - +1.802 ns
    * - hold slack, ff_n40C_1v95, both modes
-     - +0.064 ns
-     - +0.065 ns
+     - +0.014 ns
+     - +0.010 ns
    * - clock insertion at the registers, ss (clk_core, clk_reg mean)
-     - 3.47 ns, 3.49 ns
-     - 3.47 ns, 3.50 ns
+     - 3.49 ns, 3.49 ns
+     - 3.49 ns, 3.49 ns
    * - clk_core skew at the registers, ss and ff
-     - 0.437 ns, 0.159 ns
-     - 0.443 ns, 0.161 ns
+     - 0.758 ns, 0.271 ns
+     - 0.769 ns, 0.274 ns
    * - static IR drop, strap-end feed
      - 0.198% (3.56 mV)
      - 0.198% (3.56 mV)
    * - power on the workload run (estimate)
-     - 106.8 mW
+     - 106.9 mW
      - 106.9 mW
    * - pins
      - 179 on the south edge, in the order above

@@ -251,3 +251,23 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - not run; slew pins on global-route parasitics 61 before the repair, 0 after
      - 48 buffers added, 294 cells resized
      - closure_run2.rst
+   * - route 6
+     - e11b8e1, flow of 8241bf7
+     - GDS and the whole sign-off run, both modes, with revision B in the same ``make signoff``
+     - +1.800 (both modes)
+     - 0
+     - +0.014 (both modes)
+     - 0 on every layer (12.89%)
+     - 0 router and DRC violations, 0 antenna nets; 0 slew pins
+     - 437,749 um2 of cells, 5.45 mm2 die
+     - route_run6.rst
+   * - revision B run 3
+     - e11b8e1 with ``eco/low_cut.patch``, ECO stage of 8241bf7 on route run 6, in the same ``make signoff``
+     - ECO layout, GDS, views and the whole sign-off run of ``srp-eco``
+     - +1.802 (both modes)
+     - 0
+     - +0.010 (both modes)
+     - incremental
+     - 0 router and DRC violations, 0 antenna nets; 0 slew pins
+     - 99 cells added, none moved; 10 of them sized up
+     - route_run6.rst

@@ -151,9 +151,9 @@ the term tree out gave the figures above.
 Routed slack of both revisions
 ------------------------------
 
-Route run 5, the flow's final report at ss_100C_1v60 with extracted parasitics and the lane
-clock gate's latency in the phasor register's clock (revision B from ``make eco-report`` on
-its final database):
+Route run 6 (release 1.0), the flow's final report at ss_100C_1v60 with extracted parasitics
+and the lane clock gate's latency in the phasor register's clock (revision B from ``make
+eco-report`` on its final database from the same run):
 
 .. list-table::
    :header-rows: 1
@@ -164,15 +164,17 @@ its final database):
      - revision B (ns)
    * - loop, phasor to phasor
      - 0, 1, 2
-     - 2.423, 2.961, 3.123
-     - 2.423, 2.961, 3.123
+     - 2.459, 2.951, 3.101
+     - 2.459, 2.950, 3.101
    * - accumulate, copy to term
      - 0, 1, 2
-     - 4.363, 4.288, 3.547
-     - 3.993, 3.980, 3.230
+     - 4.527, 4.280, 3.562
+     - 4.170, 3.947, 3.244
 
-The accumulate path keeps more than the 1.5 ns that the low-cut change needs in both. The
-change costs the accumulate path 0.32 to 0.37 ns and leaves the loop as it was.
+The accumulate path keeps more than the 1.5 ns that the low-cut change needs in both
+revisions. The change costs the accumulate path 0.32 to 0.36 ns and leaves the loop within
+0.001 ns. Route run 5 gave loop slack 2.423, 2.961 and 3.123 ns in both revisions and
+accumulate slack 4.363, 4.288 and 3.547 ns (base) and 3.993, 3.980 and 3.230 ns (revision B).
 
 Not checked
 -----------

@@ -10,57 +10,62 @@ block (top `srp`) with eight SRAM macros, clocked at 75 MHz, with a register por
 
 ![routed layout](doc/layout.png)
 
-Routed layout of route run 5, the closing run (RTL of commit e11b8e1, flow of commit
-3ca4def), drawn from the GDS by `flow/gds_image.py`: met2 red, met3 green, met4 blue, met5
+Routed layout of route run 6, the closing run (RTL of commit e11b8e1, flow of commit
+8241bf7), drawn from the GDS by `flow/gds_image.py`: met2 red, met3 green, met4 blue, met5
 straps grey. The eight SRAM macros fill the north half, the four pair banks in a quad with a
 data channel between its rows, and the three lanes, the delay unit and the intake lie south
 of the quad.
 
 ## Status
 
-**The block is not signed off, in either revision.** Route run 5 rebuilt both revisions in
-one `make signoff` from a fresh clone (`runs/route_run5.rst`). In its sign-off run of the
-base revision every check passes except two: `electrical`, with 12 pins over the 0.75 ns
-slew limit at the slow corner (worst 0.836 ns), and `rebuilt`, because the committed Liberty
-views were those of route run 4 until this run had built new ones; they are committed now
-and `rebuilt` passes on them. The own clock check misses its skew target at the slow corner
-(0.437 ns against 0.4 ns). Both misses have had three attempts each and stay open in
-`signoff/pending`. Revision B (the low-cut ECO, `LOW_CUT` in `CONTROL` bit 2) is built by its
-ECO stage from route run 5's final database. Its part of that `make signoff` stopped in the
-ECO stage's antenna round (a diode found no site); with the antenna rounds of the
-detailed-route stage it was built again in the same clone and gives SIGNOFF OPEN in its
-configuration `srp-eco`: 29 checks pass, among them `frozen` (99 cells added, none moved,
-resized or removed), equivalence, the RTL check against the patched RTL and `rebuilt`, and
-`electrical` is open with 26 slew pins. Fourteen of them are revision B's own: the ECO's
-small gates (`eco_request_idle`, `eco_term_cut_gate`, `eco_address_control`) drive long nets
-to their first repeaters, up to 1.134 ns. No release has been made.
+**Release 1.0** is commit 1e515cd: the hand-off views of both revisions built by route
+run 6 (`runs/route_run6.rst`), the first `make signoff` that built, signed off and checked
+both revisions in one run, from a fresh clone of 8241bf7.
+
+**The base revision is signed off**: `signoff run signoff/srp.toml --release` on route run
+6's databases with this commit's views and recorded figures gives SIGNOFF PASS (31 checks
+pass, `rebuilt`, `electrical` and `record` among them; `frozen`, `levels` and `faults` not
+applicable). In the run itself, before its views and figures were committed, the same checks
+passed except `rebuilt` (the views were route run 5's) and `electrical`, which failed only
+because the slew row of the open items had nothing left under it: no pin is over the slew
+or capacitance limit.
+
+**Revision B is signed off**: the same `--release` run in its patched copy (configuration
+`srp-eco`) gives SIGNOFF PASS (31 checks pass, `frozen`, `rebuilt`, `electrical` and `record`
+among them; `lock` is not applicable in the copy, which lies outside the checkout, nor are
+`levels` and `faults`). Revision B adds no slew pin: its ECO stage sizes its own cells for
+their loads.
+
+One specification target is missed in both revisions, and the sign-off command does not
+judge it: the project's own clock check reads a clk_core skew of 0.758 ns (revision B 0.769
+ns) at the slow corner against the 0.4 ns target. It stays open below and in
+`signoff/pending`.
 
 | target | specification | base revision | revision B |
 |---|---|---|---|
-| core clock at ss_100C_1v60, setup | 13.333 ns, 0.4 ns uncertainty, 5% OCV | WNS +1.865 ns, TNS 0, both modes met at every corner (`slack`) | +1.858 ns, both modes met at every corner |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.064 ns, both modes (`slack`) | +0.065 ns, both modes |
-| scan shift | 50 ns, one tester clock on both clock pins | setup +14.143 ns, hold met at every corner | setup +14.127 ns, hold met at every corner |
-| register-port clock | 20 ns, asynchronous | met; crossings bounded, each with its listed scheme | met, the same crossings |
+| core clock at ss_100C_1v60, setup | 13.333 ns, 0.4 ns uncertainty, 5% OCV | WNS +1.800 ns, TNS 0, both modes met at every corner (`slack`) | +1.802 ns, both modes met at every corner |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.014 ns, both modes (`slack`) | +0.010 ns, both modes |
+| scan shift | 50 ns, one tester clock on both clock pins | setup +14.154 ns, hold met at every corner | setup +14.130 ns, hold met at every corner |
+| register-port clock | 20 ns, asynchronous | met; crossings bounded, each with its listed scheme (`crossings`) | met, the same crossings |
 | throughput | at most 1,200,000 cycles a frame | 926,917 cycles (`bench_frame_cycles`) | 926,917 cycles, with the low-cut runs of its bench |
-| lockstep | every output, every cycle, sustained workload | passes against the first passing RTL ef742d0 (1,855,123 cycles) | `LOW_CUT` clear: passes against ef742d0 and against the frozen RTL (1,855,123 cycles) |
+| lockstep | every output, every cycle, sustained workload | passes against the first passing RTL ef742d0 (1,855,123 cycles), run again on the release RTL | `LOW_CUT` clear: passes against ef742d0 and against the frozen RTL (1,855,123 cycles); `LOW_CUT` set: matches the model's low-cut case |
 | die outline | 5,395,000 to 5,480,000 um2, aspect 1.55 to 1.65 | 2942.16 x 1852.32 um, 5,449,822 um2, aspect 1.588 (`goals`) | the same (`frozen`) |
 | pins | south edge, frozen order | all on the south edge in order (floorplan check) | unchanged (`frozen`, floorplan check) |
-| cells | planned 37,000, ceiling 74,000 | 60,612 synthesized, 66,581 placed | 60,203 synthesized, 66,711 placed |
+| cells | planned 37,000, ceiling 74,000 | 60,612 synthesized, 66,520 placed | 60,203 synthesized, 66,653 placed |
 | DRC, LVS, antennas, routing | clean | all clean, 0 router violations | all clean, 0 router violations |
-| slew | 0.75 ns | 12 pins over at ss, worst 0.836 ns (195 in route run 4) | 26 pins over at ss, worst 1.134 ns: the base's 12 and 14 on the ECO's own nets |
+| slew and capacitance | 0.75 ns | 0 pins over at every corner (`electrical`; 12 in route run 5) | 0 pins over at every corner (`electrical`; 26 in route run 5, 14 of them its own): the ECO stage sizes its own cells for their loads |
 | static IR drop | 3% per rail, fed at the met5 strap ends | 0.198% (3.56 mV) | 0.198% (3.56 mV) |
-| power | | 106.8 mW on the workload run, SRAMs at 5 mW each (estimate) | 106.9 mW (estimate) |
-| clock tree | skew 0.4 ns, gated branches 0.2 ns, SRAM pins 0.4 ns, insertion 4.5 ns | ss skew 0.437 ns (ff 0.159 ns), lane 0's branch +0.161 ns, insertion 3.71 ns at most | ss skew 0.443 ns (ff 0.161 ns), lane 0's branch +0.159 ns, insertion 3.72 ns at most |
+| power | | 106.9 mW on the workload run, SRAMs at 5 mW each (estimate) | 106.9 mW (estimate) |
+| clock tree (own check) | skew 0.4 ns, gated branches 0.2 ns, SRAM pins 0.4 ns, insertion 4.5 ns | **missed**: ss skew 0.758 ns (ff 0.271 ns); lane 0's branch +0.151 ns, SRAM pins within 0.333 ns, insertion 4.10 ns at most | **missed**: ss skew 0.769 ns (ff 0.274 ns); lane 0's branch +0.148 ns, SRAM pins within 0.341 ns, insertion 4.11 ns at most |
 | scan | full scan, 8 chains | 4,573 flops, every chain shifts in the final netlist | 4,575 flops, every chain shifts |
-| loop slack | the phasor loop closes, the accumulate path keeps 1.5 ns for the low-cut change | loop +2.423 ns, accumulate +3.547 ns at the worst lane (ss, extracted) | loop +2.423 ns, accumulate +3.230 ns at the worst lane |
-| ECO size | at most 300 cells added or moved; clock tree, macros, pins and outline kept | | 99 cells added, none moved, resized or removed; clock tree, pins, order and outline kept (`frozen`); 8 macros unchanged (own check) |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 28 checks pass, `electrical` and `rebuilt` failed | SIGNOFF OPEN: 29 checks pass, `electrical` open |
-| release | `signoff run --release` | SIGNOFF FAIL: 30 checks pass, `rebuilt` among them; `electrical` fails as an open item | SIGNOFF FAIL: 30 checks pass, `frozen` and `rebuilt` among them; `electrical` fails as an open item |
+| loop slack | the phasor loop closes, the accumulate path keeps 1.5 ns for the low-cut change | loop +2.459 ns, accumulate +3.562 ns at the worst lane (ss, extracted) | loop +2.459 ns, accumulate +3.244 ns at the worst lane |
+| ECO size | at most 300 cells added or moved; clock tree, macros, pins and outline kept | | 99 cells added, none moved, resized or removed; 10 of the new cells sized for their loads; clock tree, pins, order and outline kept (`frozen`); 8 macros unchanged (own check) |
+| sign-off in the closing run | SIGNOFF PASS in both modes | SIGNOFF FAIL: 28 checks pass; `rebuilt` failed on the views committed before the run, and `electrical` only on its pending row, which had nothing under it | SIGNOFF FAIL: 28 checks pass, `frozen` among them; `rebuilt` and `electrical` failed as in the base revision |
+| release | `signoff run --release` | SIGNOFF PASS: 31 checks pass | SIGNOFF PASS: 31 checks pass |
 
-Every figure in the table is from route run 5 (`runs/route_run5.rst`): the base revision's
-sign-off run, flow report and own checks in the `make signoff` at commit 3ca4def, and
-revision B's from its part run again in the same clone at commit a9e8743, on the same base
-database.
+Every figure in the table is from route run 6 (`runs/route_run6.rst`) at commit 8241bf7: the
+sign-off runs, the flow reports and the own checks of both revisions in its `make signoff`,
+and the `--release` runs on its databases with the views committed in 1e515cd.
 
 What is closed:
 
@@ -69,38 +74,26 @@ What is closed:
 * RTL of every unit at full size, `LANES` = 3, frozen, in lockstep with the first passing RTL.
 * Testbench of 10 runs on the RTL and the final netlist, coverage 99.3% of lines and 98.9% of
   branches, mutants 29 of 30 caught (`runs/mutants.rst`).
-* The flow from synthesis to GDS in the project's own stages, now with an electrical repair
-  and clock trim on the extracted route after detailed routing.
-* Routing, antennas, DRC and LVS clean; setup and hold in both modes at every corner; static
-  IR drop with the feed at the strap ends.
+* The flow from synthesis to GDS in the project's own stages, with an electrical repair on
+  global-route parasitics, and an electrical repair, driver sizing and clock trim on the
+  extracted route after detailed routing.
+* Routing, antennas, DRC and LVS clean; setup and hold in both modes at every corner; slew and
+  capacitance within their limits in both revisions; static IR drop with the feed at the
+  strap ends.
 * Own checks on the final layout: four-state reset, scan shift through all eight chains,
   floorplan, and the clock check at the fast corner.
-* Revision B: specification, patches, bench runs, ECO stage, views.
+* Revision B: specification, patches, bench runs, ECO stage with its cells sized for their
+  loads, views.
 
 What is open (also in `signoff/pending`):
 
-* Slew: 12 pins over 0.75 ns at the slow corner, on four repeater hops routed round the pair
-  banks. Route run 4 had 195 on 31 nets in four classes (`runs/slew_classes.rst`). Three
-  attempts: the repair at half the limits at global route, which crashed because it chained
-  buffers without end at a capacitance margin that no cell meets; the electrical repair on
-  the extracted route with incremental rerouting, whose route the router could not clear
-  (`runs/closure_run1.rst`); and the same repair with full routes, which took the misses from
-  195 to 5 in one round and back to 12 in the next, since every full route moves the detoured
-  hops again (`runs/route_run5.rst`).
-* Clock tree at the slow corner: clk_core skew 0.437 ns against 0.4 ns (`runs/clock_map.rst`).
-  Three attempts: the detailed-route stage's trim (0.477 ns), the electrical repair's first
-  trim with four-times clock gates, a split branch and the leaves that drive a further buffer
-  (0.422 ns), and its second trim after a full route (0.437 ns). The gated branches now pass.
-* Revision B's own slew misses: 14 pins on the nets of three ECO gates of the smallest size,
-  which drive long nets to their first repeaters (worst `eco_write_decode/B`, 1.134 ns). The
-  ECO stage places its gates in fill runs near the registers they serve and sizes none of
-  them; sizing those drivers up is the fix, and it has not been made. Its clock skew at the
-  slow corner is 0.443 ns, 0.006 ns above the base's, from the two new flops on an
-  existing leaf and the rerouted nets.
-* The single `make signoff` did not build revision B: its ECO stage stopped on a diode
-  placement, and revision B was built and signed off again after the fix.
-* Release 1.0 has not been made. The `--release` runs of both revisions fail only on
-  `electrical` as an open item (30 checks pass in each, `rebuilt` among them).
+* Clock tree at the slow corner: clk_core skew 0.758 ns against 0.4 ns, worse than route
+  run 5's 0.437 ns (`runs/route_run6.rst`, `runs/clock_map.rst`). The first electrical repair
+  round split the branch buffer `clkbuf_5_26_0`, south of `u_pair_bank3`, and left two of its
+  six northern leaves on it, so that their net still runs round the bank (4.30 ns against a
+  3.49 ns register mean). Four attempts are recorded; a trial after the run that moved those
+  two leaves to the split's copy gave 0.593 ns and is in neither revision. Feeding the
+  pair-bank branch from the north side of the bank has not been tried.
 * The SRAM macros have a typical Liberty view only, so every figure through them is an
   estimate.
 
