@@ -74,7 +74,7 @@ the bank. Those two leaves came out at 4.30 ns against a register mean of 3.66 n
 trims that followed could only delay the others. The own clock check gives clk_core skew
 0.758 ns at the slow corner.
 
-A trial after the run, on the pilot's final database (the same layout): moving those two
+A trial after the run, on the pilot's final database (whose stage logs match this run's): moving those two
 leaves to the copy and routing the two clock nets again (0 violations) brought the skew to
 0.593 ns. The late end was then ``clkbuf_leaf_171`` and ``clkbuf_leaf_172`` at 4.12 ns, the
 two southern leaves still on ``clkbuf_5_26_0``, and the early end 3.34 ns. That trial is
