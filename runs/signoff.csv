@@ -1,21 +1,21 @@
 name,figure,value
 srp-base,bench_frame_cycles,926917
-srp-base,cell_area_um2,437749
+srp-base,cell_area_um2,437500
 srp-base,core_area_um2,5.34875e+06
 srp-base,die_area_um2,5.44982e+06
 srp-base,die_aspect,1.58836
 srp-base,excepted_endpoints,3182
 srp-base,exceptions,22
-srp-base,hold_slack_ns,0.014319
+srp-base,hold_slack_ns,0.069343
 srp-base,max_delays_ns,33.333
 srp-base,period_ns,13.333
-srp-base,power_mw,106.892
-srp-base,setup_slack_ns,1.80018
+srp-base,power_mw,106.847
+srp-base,setup_slack_ns,1.82526
 srp-base,synth_cells,60612
 srp-base,timed_endpoints,21447
-srp-base,wire_length_um,1.96192e+06
+srp-base,wire_length_um,1.96117e+06
 srp-eco,bench_frame_cycles,926917
-srp-eco,cell_area_um2,438682
+srp-eco,cell_area_um2,438368
 srp-eco,core_area_um2,5.34875e+06
 srp-eco,die_area_um2,5.44982e+06
 srp-eco,die_aspect,1.58836
@@ -24,11 +24,11 @@ srp-eco,eco_cells_removed,0
 srp-eco,eco_cells_resized,0
 srp-eco,excepted_endpoints,3188
 srp-eco,exceptions,22
-srp-eco,hold_slack_ns,0.010468
+srp-eco,hold_slack_ns,0.070075
 srp-eco,max_delays_ns,33.333
 srp-eco,period_ns,13.333
-srp-eco,power_mw,106.938
-srp-eco,setup_slack_ns,1.80155
+srp-eco,power_mw,106.889
+srp-eco,setup_slack_ns,1.82406
 srp-eco,synth_cells,60203
 srp-eco,timed_endpoints,21459
-srp-eco,wire_length_um,1.97094e+06
+srp-eco,wire_length_um,1.97003e+06
