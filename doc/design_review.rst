@@ -451,16 +451,23 @@ section. Its suggested fixes are summarized in the fix column together with what
      - The flow already restricts both moves to leaves of the same root, which is the clock pin
        or the gate output, and the specification now says so. The 20-register and 60 um limits
        are not checked after the moves.
-     - Own clock check, SRAM pins against their registers, in route run 7 (pass, within 0.203
-       ns). Leaf limits after the moves: open.
+     - Own clock check, SRAM pins against their registers, in route run 8 (pass, within 0.151
+       ns at ss). Leaf limits: open. On route run 8's final database
+       (``scripts/closure/leaf_limits.tcl``) one of the 380 leaves holds 21 registers and 190
+       spread their registers over more than 60 um (median 60 um, at most 208 um on lane 0's
+       phasor leaves), the same at the clock-tree stage. The builder's clustering settings are
+       targets that it does not hold, and the flow does not enforce them.
    * - CT2
      - Moving every phasor gate onto the net of the shallowest gate can shorten all gated
        branches, and the shared gate net is outside the behind-macro rule.
      - serious
      - The gates are found by query and measured by the own check at every stage. The shared
        gate net is not tested for macro detours.
-     - Own clock check in route run 7: gated branches +0.201 ns on global-route estimates,
-       +0.044 to +0.094 ns at the end (pass). The gate net's detour test is open.
+     - Own clock check in route run 8: gated branches +0.272 ns on global-route estimates,
+       +0.121 to +0.194 ns at the end (pass). On its routed database the gate net is 818 um
+       long, against a half-perimeter of 765 um round its driver and the three gates, and lies
+       south of every SRAM, so it makes no detour there. The flow still does not test the gate
+       net, which stays open.
    * - CT3
      - A copy fed from its driver's input net puts the detour on that net, so the copy's sinks
        and the net's other sinks come late, and no trim step corrects a late leaf.
@@ -468,7 +475,9 @@ section. Its suggested fixes are summarized in the fix column together with what
      - Taken after route run 7, where exactly this put 12 clock pins over the slew limit and
        made the branches of clkbuf_3_2_0 late. The copies of one net now hang on a feed of
        their own (760c0f4). No late-side trim step was added.
-     - Trial at global route of 760c0f4 (ungated skew 0.341 ns against 0.420 ns). Routed: open.
+     - Route run 8 (760c0f4 routed): edges of 0.34 and 0.36 ns on the two feeds, 0 slew pins,
+       the copies' registers +0.08 ns after the mean at most, clock check pass. The late side
+       still has no trim step.
    * - CT4
      - An incremental route that cannot close has no next step, and no extraction and clock
        check follow the last round.
@@ -484,36 +493,38 @@ section. Its suggested fixes are summarized in the fix column together with what
      - moderate
      - The test also counts two paths blocked by two different macros. SRAM clock buffer nets
        are not tested, because the buffer stands beside its registers' leaf by design.
-     - Open for the SRAM clock nets; the banks have channels between them.
+     - Route run 8: every SRAM clk0 within 0.151 ns of its registers at ss (pass). The nets
+       from an SRAM clock buffer to its pin are still not tested for a detour, so this stays
+       open.
    * - CT6
      - A copy placed at the group's centre can be legalized back behind its macro, and the test
        is not repeated.
      - moderate
      - The clock-tree stage of 760c0f4 tests the copies' nets again after legalization and
        reports any sink still behind a macro.
-     - Open until 760c0f4 is routed.
+     - Route run 8: ``cts: 0 sinks of the copies behind a macro after legalization``.
    * - CT7
      - One clkbuf_2 of fixed delay can overshoot or fall short, and hold repair can load the
        phasor loop's select.
      - moderate
      - Leaves more than 0.3 ns early get two buffers. Loop slack is recorded for every routed
        run.
-     - Route run 7: loop slack 2.460 ns at the worst lane, hold +0.043 ns at ff.
+     - Route run 8: loop slack 2.474 ns at the worst lane, hold +0.069 ns at ff.
    * - CT8
      - Matching the clk_reg and clk_core means at one corner leaves shift-mode hold to chance
        at the other.
      - moderate
      - No scan chain mixes the clocks (chain 7 holds the clk_reg flops). Shift hold is timed by
        the sign-off command at both corners.
-     - Sign-off slack in shift mode, route run 7 (pass).
+     - Sign-off slack in shift mode, route run 8 (pass).
    * - CT9
      - Revision B gives no rule for the leaves of its new flops and no clock check.
      - moderate
      - The own clock check runs on revision B at both corners, and the sign-off command's
        frozen check keeps the tree.
-     - Route run 7, revision B: clock check 0.425 ns at ss (fail, as the base revision).
+     - Route run 8, revision B: clock check 0.364 ns at ss (pass).
    * - CT10
      - With 5% OCV the targets can be read with or without derate.
      - minor
      - The own check measures without derate, and the sign-off slack carries the derate.
-     - Sign-off slack, route run 7 (pass).
+     - Sign-off slack, route run 8 (pass).

@@ -532,8 +532,10 @@ Clock tree
 ----------
 
 The tree of ``clk_core`` starts at a clkbuf_16 beside the ``clk_core`` pin and ends in
-clusters of at most 20 registers within 60 um, built from clkbuf_4, clkbuf_8 and
-clkbuf_16 with balanced levels. The three gated phasor branches get as many levels as the
+leaves that the builder clusters to 20 registers within 60 um, built from clkbuf_4, clkbuf_8
+and clkbuf_16 with balanced levels. The builder treats both figures as targets only. In route
+run 8 one leaf held 21 registers and half the leaves spread their registers over more than
+60 um (at most 208 um). The three gated phasor branches get as many levels as the
 free ones, and the three phasor gates hang on one clock net at one tree level. The builder can
 put one gate behind a balancing buffer (lane 1 in route run 3, whose registers were then
 clocked 0.26 ns after the ungated ones), so the clock-tree stage moves every gate onto the net
@@ -572,7 +574,8 @@ the tree is trimmed on the extracted route. The block is routed in full once, in
 detailed-route stage. The first round of the electrical repair stage puts a clkbuf_2 ahead of
 each clk_core leaf or SRAM clock buffer that clocks its sinks more than 0.12 ns before the
 mean, where hold at the fast corner allows it, sizes the clk_reg chain again, gives a late
-clock gate the four-times size, and splits an overloaded late branch. The second round
+clock gate the four-times size, and splits an overloaded late branch. A branch whose every leaf is late is left whole,
+because a copy would only move its lateness. The second round
 trims again on its own extraction and repairs hold after the trim. Each round routes only
 the nets that it changed, so the last clock edit comes after the last full route.
 

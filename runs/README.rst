@@ -282,3 +282,15 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - 0 router and DRC violations, LVS passes; 12 clock pins over the slew limit (0.81 ns)
      - 437,920 um2 of cells, 5.45 mm2 die
      - route_run7.rst
+   * - route 8
+     - e11b8e1, flow of 760c0f4 (copies on their own feeds)
+     - GDS and the whole sign-off run of both revisions in one ``make signoff`` (pilot of
+       release 1.1); one full route; own clock check 0.375 ns at ss, pass at both corners in
+       both revisions; sign-off failed only ``rebuilt`` (older views)
+     - +1.825 (both modes)
+     - 0
+     - +0.069 (both modes)
+     - not read for this run
+     - 0 router and DRC violations, 0 antenna nets, LVS passes; 0 slew pins
+     - 437,500 um2 of cells, 5.45 mm2 die
+     - route_run8.rst

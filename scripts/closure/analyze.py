@@ -353,13 +353,13 @@ for sram in srams:
     px, py = to_px(float(sram["clk0_x"]), float(sram["clk0_y"]))
     canvas.rect(px - 5, py - 5, px + 5, py + 5, sequential((float(sram["clk0_arrival"]) - low) / (high - low)), fill=True)
     canvas.rect(px - 5, py - 5, px + 5, py + 5, (0, 0, 0))
-for name in ("clkbuf_5_26_0_clk_core_regs", "clkbuf_5_17_0_clk_core_regs", "clkbuf_5_24_0_clk_core_regs", "clkbuf_regs_0_clk_core",
+for name in ("clkbuf_5_25_0_clk_core_regs", "clkbuf_5_17_0_clk_core_regs", "clk_side_1", "clk_side_2", "clk_side_3", "clk_clone_1",
              "clkbuf_1_1__f_clk_core"):
     stage = stages["ss"][name]
     px, py = to_px(float(stage["x"]), float(stage["y"]))
     canvas.line(px - 8, py - 8, px + 8, py + 8, (0, 0, 0))
     canvas.line(px - 8, py + 8, px + 8, py - 8, (0, 0, 0))
-    canvas.text(px + 10, py + 4, name.replace("_clk_core_regs", "").replace("clkbuf_", "B").replace("_clk_core", ""))
+    canvas.text(px + 10, py + 4, name.replace("_clk_core_regs", "").replace("clkbuf_", "B").replace("_clk_core", "").replace("clk_", ""))
 colorbar(canvas, width + 10, margin + 20, low, high, sequential, "NS")
 canvas.text(width + 10, margin + 260, "BOXED: GATED")
 canvas.text(width + 10, margin + 276, "SQUARE: SRAM CLK0")
