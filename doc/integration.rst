@@ -112,7 +112,7 @@ Liberty view, so every figure through them is an estimate.
 The LEF, Liberty and SDC files of both revisions are committed under ``views/base`` and
 ``views/eco``, and the sign-off command checks that they equal the ones built.
 
-Both clock trees are long: at the slow corner the registers are clocked about 3.3 ns after
+Both clock trees are long: at the slow corner the registers are clocked about 3.45 ns after
 the ``clk_core`` pin, and a chain of clock buffers holds ``clk_reg`` to the same latency so
 that one tester clock can drive both pins in scan shift. The timing views carry these
 latencies.
@@ -120,12 +120,11 @@ latencies.
 Figures of the final layout
 ---------------------------
 
-These come from route run 6, the run that built both revisions from one checkout in one
-``make signoff`` (release 1.0). No pin exceeds the 0.75 ns slew limit in either revision. The
-clk_core skew at ss_100C_1v60 is 0.758 ns (0.769 ns in revision B) against the 0.4 ns target,
-an open item. Figures through the SRAMs (their clock-to-output and setup, the power that
-they draw, and the insertion delay to their clock pins) rest on their typical-only views and
-are estimates.
+These come from route run 9, the run that built both revisions from one checkout in one
+``make signoff`` (release 1.1). No pin exceeds the 0.75 ns slew limit in either revision, and
+both clock trees meet their targets. Figures through the SRAMs (their clock-to-output and
+setup, the power that they draw, and the insertion delay to their clock pins) rest on their
+typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -134,22 +133,22 @@ are estimates.
      - base revision
      - revision B
    * - setup slack, ss_100C_1v60, functional mode
-     - +1.800 ns
-     - +1.802 ns
+     - +1.825 ns
+     - +1.824 ns
    * - hold slack, ff_n40C_1v95, both modes
-     - +0.014 ns
-     - +0.010 ns
+     - +0.069 ns
+     - +0.070 ns
    * - clock insertion at the registers, ss (clk_core, clk_reg mean)
-     - 3.49 ns, 3.49 ns
-     - 3.49 ns, 3.49 ns
+     - 3.45 ns, 3.51 ns
+     - 3.45 ns, 3.51 ns
    * - clk_core skew at the registers, ss and ff
-     - 0.758 ns, 0.271 ns
-     - 0.769 ns, 0.274 ns
+     - 0.375 ns, 0.126 ns
+     - 0.364 ns, 0.124 ns
    * - static IR drop, strap-end feed
      - 0.198% (3.56 mV)
      - 0.198% (3.56 mV)
    * - power on the workload run (estimate)
-     - 106.9 mW
+     - 106.8 mW
      - 106.9 mW
    * - pins
      - 179 on the south edge, in the order above

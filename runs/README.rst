@@ -5,8 +5,9 @@ One row per run that decided something. Slack is at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold), with placement parasitics and ideal clocks unless the stage says
 otherwise. Area is the standard-cell design area that OpenROAD reports after the stage.
 For a routed run, slack is the sign-off command's, with extracted parasitics, and DRC is
-its klayout deck run. ``signoff.csv`` holds the main figures of route run 6's sign-off runs,
-written by ``signoff run signoff/srp.toml --record``; later runs are compared with it.
+its klayout deck run. ``signoff.csv`` holds the main figures of route run 8's sign-off runs,
+written by ``signoff run signoff/srp.toml --record``. Route run 9 recorded the same figures,
+and later runs are compared with them.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +295,15 @@ written by ``signoff run signoff/srp.toml --record``; later runs are compared wi
      - 0 router and DRC violations, 0 antenna nets, LVS passes; 0 slew pins
      - 437,500 um2 of cells, 5.45 mm2 die
      - route_run8.rst
+   * - route 9
+     - e11b8e1, flow of 760c0f4, commit 203dab1 (release 1.1)
+     - GDS and the whole sign-off run of both revisions in one ``make signoff`` from an empty
+       build folder; SIGNOFF PASS for both, every own check passes, clock check 0.375 ns at
+       ss; equal to route run 8 in every figure
+     - +1.825 (both modes)
+     - 0
+     - +0.069 (both modes)
+     - not read for this run
+     - 0 router and DRC violations, 0 antenna nets, LVS passes; 0 slew pins
+     - 437,500 um2 of cells, 5.45 mm2 die
+     - route_run9.rst

@@ -151,7 +151,7 @@ the term tree out gave the figures above.
 Routed slack of both revisions
 ------------------------------
 
-Route run 6 (release 1.0), the flow's final report at ss_100C_1v60 with extracted parasitics
+Route run 9 (release 1.1), the flow's final report at ss_100C_1v60 with extracted parasitics
 and the lane clock gate's latency in the phasor register's clock (revision B from ``make
 eco-report`` on its final database from the same run):
 
@@ -164,17 +164,19 @@ eco-report`` on its final database from the same run):
      - revision B (ns)
    * - loop, phasor to phasor
      - 0, 1, 2
-     - 2.459, 2.951, 3.101
-     - 2.459, 2.950, 3.101
+     - 2.474, 2.921, 3.052
+     - 2.474, 2.920, 3.052
    * - accumulate, copy to term
      - 0, 1, 2
-     - 4.527, 4.280, 3.562
-     - 4.170, 3.947, 3.244
+     - 4.454, 4.415, 3.607
+     - 4.086, 4.082, 3.297
 
 The accumulate path keeps more than the 1.5 ns that the low-cut change needs in both
-revisions. The change costs the accumulate path 0.32 to 0.36 ns and leaves the loop within
-0.001 ns. Route run 5 gave loop slack 2.423, 2.961 and 3.123 ns in both revisions and
-accumulate slack 4.363, 4.288 and 3.547 ns (base) and 3.993, 3.980 and 3.230 ns (revision B).
+revisions. The change costs the accumulate path 0.31 to 0.37 ns and leaves the loop within
+0.001 ns. Route run 6 (release 1.0) gave loop slack 2.459, 2.951 and 3.101 ns and accumulate
+slack 4.527, 4.280 and 3.562 ns (base) and 4.170, 3.947 and 3.244 ns (revision B). Route run 5
+gave loop slack 2.423, 2.961 and 3.123 ns in both revisions and accumulate slack 4.363, 4.288
+and 3.547 ns (base) and 3.993, 3.980 and 3.230 ns (revision B).
 
 Not checked
 -----------

@@ -10,59 +10,48 @@ block (top `srp`) with eight SRAM macros, clocked at 75 MHz, with a register por
 
 ![routed layout](doc/layout.png)
 
-Routed layout of route run 6, the closing run (RTL of commit e11b8e1, flow of commit
-8241bf7), drawn from the GDS by `flow/gds_image.py`: met2 red, met3 green, met4 blue, met5
-straps grey. The eight SRAM macros fill the north half, the four pair banks in a quad with a
-data channel between its rows, and the three lanes, the delay unit and the intake lie south
-of the quad.
+Routed layout of route run 9, the release run of release 1.1 (RTL of commit e11b8e1, flow of
+760c0f4, commit 203dab1), drawn from the GDS by `flow/gds_image.py`: met2 red, met3 green,
+met4 blue, met5 straps grey. The eight SRAM macros fill the north half, the four pair banks in
+a quad with a data channel between its rows, and the three lanes, the delay unit and the
+intake lie south of the quad.
 
 ## Status
 
-**Release 1.0** (commit 1e515cd, route run 6, `runs/route_run6.rst`) is the latest release.
-**Neither revision is signed off.** The specification signs off a revision only when one
-`make signoff` gives SIGNOFF PASS at every level and every own check passes. Route run 6's
-own clock check misses at the slow corner in both revisions, and its `make signoff` itself
-failed `rebuilt` (its views were committed after the run). `signoff run --release` on route
-run 6's databases with the views and figures of 1e515cd gives SIGNOFF PASS for both
-revisions (31 checks each), which is a sign-off verdict on those databases and not the
-specification's rule.
+**Release 1.1** is commit 203dab1, built and signed off by route run 9 (`runs/route_run9.rst`).
+**Both revisions are signed off** under the specification's rule: one `make signoff` of that
+commit, from an empty build folder, gave SIGNOFF PASS for the base revision and for revision
+B, and every own check passed on both, the clock check at both corners included.
+`signoff run --release` on that run's databases gives SIGNOFF PASS for both revisions too.
+Release 1.0 (1e515cd, route run 6) missed the clock skew target and is superseded.
 
-The missed target is the clk_core register skew at ss_100C_1v60: 0.758 ns (revision B 0.769
-ns) against 0.4 ns. It is listed in `signoff/pending` with its five attempts. The best figure
-so far is route run 7's 0.426 ns (`runs/route_run7.rst`), from a flow that splits the clock
-tree by macro side and routes the block in full once. That run was not released, because its
-copies put 12 clock pins over the slew limit. The flow of the current commit gives those
-copies a feed of their own and has been judged on global-route estimates only (ungated skew
-0.341 ns at ss against route run 7's 0.420 ns). Release 1.1 needs a pilot of that flow for
-its views, then one clean `make signoff` of the commit that holds them.
-
-The table gives release 1.0's figures.
+The table gives release 1.1's figures, all from route run 9.
 
 | target | specification | base revision | revision B |
 |---|---|---|---|
-| core clock at ss_100C_1v60, setup | 13.333 ns, 0.4 ns uncertainty, 5% OCV | WNS +1.800 ns, TNS 0, both modes met at every corner (`slack`) | +1.802 ns, both modes met at every corner |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.014 ns, both modes (`slack`) | +0.010 ns, both modes |
-| scan shift | 50 ns, one tester clock on both clock pins | setup +14.154 ns, hold met at every corner | setup +14.130 ns, hold met at every corner |
+| core clock at ss_100C_1v60, setup | 13.333 ns, 0.4 ns uncertainty, 5% OCV | WNS +1.825 ns, TNS 0, both modes met at every corner (`slack`) | +1.824 ns, both modes met at every corner |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.069 ns, both modes (`slack`) | +0.070 ns, both modes |
+| scan shift | 50 ns, one tester clock on both clock pins | setup +16.99 ns, hold met at every corner | setup +16.99 ns, hold met at every corner |
 | register-port clock | 20 ns, asynchronous | met; crossings bounded, each with its listed scheme (`crossings`) | met, the same crossings |
 | throughput | at most 1,200,000 cycles a frame | 926,917 cycles (`bench_frame_cycles`) | 926,917 cycles, with the low-cut runs of its bench |
-| lockstep | every output, every cycle, sustained workload | passes against the first passing RTL ef742d0 (1,855,123 cycles), run again on the release RTL | `LOW_CUT` clear: passes against ef742d0 and against the frozen RTL (1,855,123 cycles); `LOW_CUT` set: matches the model's low-cut case |
+| lockstep | every output, every cycle, sustained workload | passes against the first passing RTL ef742d0 (1,855,123 cycles), run on the release RTL (unchanged since e11b8e1) | `LOW_CUT` clear: passes against ef742d0 and against the frozen RTL (1,855,123 cycles); `LOW_CUT` set: matches the model's low-cut case |
 | die outline | 5,395,000 to 5,480,000 um2, aspect 1.55 to 1.65 | 2942.16 x 1852.32 um, 5,449,822 um2, aspect 1.588 (`goals`) | the same (`frozen`) |
 | pins | south edge, frozen order | all on the south edge in order (floorplan check) | unchanged (`frozen`, floorplan check) |
-| cells | planned 37,000, ceiling 74,000 | 60,612 synthesized, 66,520 placed | 60,203 synthesized, 66,653 placed |
-| DRC, LVS, antennas, routing | clean | all clean, 0 router violations | all clean, 0 router violations |
-| slew and capacitance | 0.75 ns | 0 pins over at every corner (`electrical`; 12 in route run 5) | 0 pins over at every corner (`electrical`; 26 in route run 5, 14 of them its own): the ECO stage sizes its own cells for their loads |
+| cells | planned 37,000, ceiling 74,000 | 60,612 synthesized | 60,203 synthesized |
+| DRC, LVS, antennas, routing | clean | all clean, 0 router violations, one full route | all clean, 0 router violations |
+| slew and capacitance | 0.75 ns | 0 pins over at every corner (`electrical`) | 0 pins over at every corner (`electrical`) |
 | static IR drop | 3% per rail, fed at the met5 strap ends | 0.198% (3.56 mV) | 0.198% (3.56 mV) |
-| power | | 106.9 mW on the workload run, SRAMs at 5 mW each (estimate) | 106.9 mW (estimate) |
-| clock tree (own check) | skew 0.4 ns, gated branches 0.2 ns, SRAM pins 0.4 ns, insertion 4.5 ns | **missed**: ss skew 0.758 ns (ff 0.271 ns); lane 0's branch +0.151 ns, SRAM pins within 0.333 ns, insertion 4.10 ns at most | **missed**: ss skew 0.769 ns (ff 0.274 ns); lane 0's branch +0.148 ns, SRAM pins within 0.341 ns, insertion 4.11 ns at most |
+| power | | 106.8 mW on the workload run, SRAMs at 5 mW each (estimate) | 106.9 mW (estimate) |
+| clock tree (own check) | skew 0.4 ns, gated branches 0.2 ns, SRAM pins 0.4 ns, insertion 4.5 ns | met: ss skew 0.375 ns (ff 0.126 ns); lane 0's branch +0.194 ns, SRAM pins within 0.151 ns, insertion 3.64 ns at most | met: ss skew 0.364 ns (ff 0.124 ns); lane 0's branch +0.192 ns, SRAM pins within 0.152 ns, insertion 3.64 ns at most |
 | scan | full scan, 8 chains | 4,573 flops, every chain shifts in the final netlist | 4,575 flops, every chain shifts |
-| loop slack | the phasor loop closes, the accumulate path keeps 1.5 ns for the low-cut change | loop +2.459 ns, accumulate +3.562 ns at the worst lane (ss, extracted) | loop +2.459 ns, accumulate +3.244 ns at the worst lane |
+| loop slack | the phasor loop closes, the accumulate path keeps 1.5 ns for the low-cut change | loop +2.474 ns, accumulate +3.607 ns at the worst lane (ss, extracted) | loop +2.474 ns, accumulate +3.297 ns at the worst lane |
 | ECO size | at most 300 cells added or moved; clock tree, macros, pins and outline kept | | 99 cells added, none moved, resized or removed; 10 of the new cells sized for their loads; clock tree, pins, order and outline kept (`frozen`); 8 macros unchanged (own check) |
-| sign-off in the closing run | SIGNOFF PASS in both modes | SIGNOFF FAIL: 28 checks pass; `rebuilt` failed on the views committed before the run, and `electrical` only on its pending row, which had nothing under it | SIGNOFF FAIL: 28 checks pass, `frozen` among them; `rebuilt` and `electrical` failed as in the base revision |
+| sign-off in the release run | SIGNOFF PASS in both modes | SIGNOFF PASS: 30 checks pass, `rebuilt` 6 of 6 | SIGNOFF PASS: 30 checks pass, `frozen` 5 of 5 and `rebuilt` 6 of 6 |
 | release | `signoff run --release` | SIGNOFF PASS: 31 checks pass | SIGNOFF PASS: 31 checks pass |
 
-Every figure in the table is from route run 6 (`runs/route_run6.rst`) at commit 8241bf7: the
+Every figure in the table is from route run 9 (`runs/route_run9.rst`) at commit 203dab1: the
 sign-off runs, the flow reports and the own checks of both revisions in its `make signoff`,
-and the `--release` runs on its databases with the views committed in 1e515cd.
+and the `--release` runs on its databases. Route run 8, its pilot, gave the same figures.
 
 What is closed:
 
@@ -71,28 +60,26 @@ What is closed:
 * RTL of every unit at full size, `LANES` = 3, frozen, in lockstep with the first passing RTL.
 * Testbench of 10 runs on the RTL and the final netlist, coverage 99.3% of lines and 98.9% of
   branches, mutants 29 of 30 caught (`runs/mutants.rst`).
-* The flow from synthesis to GDS in the project's own stages, with an electrical repair on
-  global-route parasitics, and an electrical repair, driver sizing and clock trim on the
-  extracted route after detailed routing.
+* The flow from synthesis to GDS in the project's own stages, with the clock tree split by
+  macro side, one full route, and an electrical repair, driver sizing and clock trim on the
+  extracted route that route only the nets they change.
 * Routing, antennas, DRC and LVS clean; setup and hold in both modes at every corner; slew and
   capacitance within their limits in both revisions; static IR drop with the feed at the
   strap ends.
-* Own checks on the final layout: four-state reset, scan shift through all eight chains,
-  floorplan, and the clock check at the fast corner.
+* Own checks on the final layout of both revisions: four-state reset, scan shift through all
+  eight chains, floorplan, and the clock check at both corners.
 * Revision B: specification, patches, bench runs, ECO stage with its cells sized for their
   loads, views.
 
-What is open (also in `signoff/pending`):
+What is open:
 
-* Clock tree at the slow corner: clk_core skew 0.758 ns against 0.4 ns in release 1.0
-  (`runs/route_run6.rst`). Route run 7 (`runs/route_run7.rst`) split the tree by macro side
-  at the clock-tree stage and routed the block in full once (one full route against five,
-  10,764 s against 15,827 s for the whole `make signoff`), and read 0.426 ns (revision B
-  0.425 ns). Its copies put 12 clock pins over the slew limit, so it was not released. The
-  current flow (760c0f4) gives the copies a feed of their own and has not yet been routed.
-  `runs/clock_map.rst` still maps route run 4's tree.
-* Release 1.1 is not made: no clean `make signoff` of a commit holding its own flow's views
-  has run.
+* The clock targets are met with little margin at ss: 0.025 ns on the skew and 6 ps on lane
+  0's gated branch in the base revision (`runs/clock_map.rst`). A change anywhere in the tree
+  or the placement can undo it.
+* The builder holds its leaf clusters of 20 registers within 60 um only as targets: one leaf
+  has 21 registers and half spread over more than 60 um (`runs/route_run8.rst`). The flow
+  does not test the phasor gates' shared net or the SRAM clock buffers' nets for a detour
+  round a macro (design review, clock plan rows CT1, CT2 and CT5).
 * The SRAM macros have a typical Liberty view only, so every figure through them is an
   estimate.
 
