@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviews that worked concrete cases t
 Each row gives the failing case, its severity, the fix now in the specification, and the test
 or run that covers it. The second table holds cases found by a later reading of the plan,
 the third the reading of the revision B ECO plan, the fourth the reading of the redrawn
-floorplan, and the fifth the reading of the clock plan that splits the tree by macro side. "Open" in the last column means that the covering test or run has not passed yet.
+floorplan, the fifth the reading of the clock plan that splits the tree by macro side, and
+the sixth the reading of the power plan of release 1.2 (power round 1 record). "Open" in the last column means that the covering test or run has not passed yet.
 
 First review
 ------------
@@ -528,3 +529,116 @@ section. Its suggested fixes are summarized in the fix column together with what
      - minor
      - The own check measures without derate, and the sign-off slack carries the derate.
      - Sign-off slack, route run 8 (pass).
+
+Power plan
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PW1
+     - Measure A with ``clk1`` tied low. The port-1 select flop of the macro is clocked by
+       ``clk1`` and the wordline enable is the inverted clock ANDed with it, so a macro that
+       powers up selected keeps a port-1 wordline and the sense enable on for good, and a
+       port-0 write into that row can fail (kit netlist, ss, 100 C).
+     - serious
+     - ``clk1`` is tied high, which holds the inverted clock and so both enables low whatever
+       the flop holds. The floorplan check requires ``clk1`` and ``csb1`` of every macro on a
+       tie-high output.
+     - Floorplan check on the placed and final databases of route run 10. Seen failing on route
+       run 9's final database, where ``clk1`` is on the SRAM clock buffers.
+   * - PW2
+     - The plan said that A leaves every branch as it is. Each of the eight ``clk1`` buffers
+       comes off a leaf net, so those leaves move by a few tens of picoseconds against 0.025 ns
+       of skew margin at ss.
+     - minor
+     - The claim is withdrawn. The pilot starts only when the clock check at global route meets
+       its three targets and setup at ss is at least +0.5 ns.
+     - Clock check at the tree, global-route and final stages of route run 10.
+   * - PW3
+     - With ``clk1`` tied, the timer lists the eight ``clk1`` pins as unclocked.
+     - minor
+     - The record says so. The pins are constant, so no endpoint behind them is left
+       unconstrained.
+     - Sign-off ``constrained`` check of route run 10.
+   * - PW4
+     - The kit's SRAM view charges every clock transition whatever the select. On the macro's
+       netlist an unselected port's clock drives only its driver, a few gates and its input
+       flops (0.8 to 1.2 pJ a transition at tt), so on silicon A and B save far less than the
+       view says.
+     - minor
+     - The record and the specification mark the saving as the sign-off model's, resting on the
+       typical-only SRAM view.
+     - None. A record change.
+   * - PW5
+     - The plan gave B's saving on the pair banks as the share of cycles with the select active
+       (1.0 mW). It is the idle share, 7.27 mW.
+     - minor
+     - Corrected, so B in full is 13.6 mW.
+     - None. A recalculation.
+   * - PW6
+     - A clock gate between an SRAM's clock buffer and its pin adds 0.27 to 0.29 ns at ss, over
+       the 0.4 ns SRAM target from 0.151 ns. The gate's enable needs 0.40 ns of setup, 0.3 ns
+       more than ``csb0``.
+     - serious
+     - B, if tried, puts an sdlclkp_4 in place of the SRAM clock buffer and reports the enable
+       paths on their own.
+     - B was not tried. Clock check and enable setup at global route before any pilot with B.
+   * - PW7
+     - The clock-tree stage moves every clock gate onto the net of the shallowest one. Gates of
+       B or C would join the phasor gates' net, which would span about 2.4 mm, and the 0.2 ns
+       target names only the phasor branches.
+     - serious
+     - A gate of B or C gets a net of its own at the level of the leaves that it replaces, the
+       stage finds the phasor gates by name, and the clock check lists every gated branch.
+     - B and C were not tried. The clock check of any run with them.
+   * - PW8
+     - The lanes wait on 0.7% of the cycles and the phasor is already gated, so D can save
+       about 0.1 mW, and it adds logic to the loop path.
+     - minor
+     - D is dropped.
+     - None.
+   * - PW9
+     - E lets slack shrink to +0.5 ns, but revision B puts a gate in front of the lanes' term
+       registers and must keep 1.5 ns there.
+     - serious
+     - E, if tried, leaves the paths into the term registers out.
+     - E was not tried. Revision B's ECO and its accumulate slack on any run with E.
+   * - PW10
+     - The plan judged the pilot on the base revision only, while A changes the frozen RTL that
+       revision B's ECO starts from.
+     - serious
+     - The specification records the third RTL change, and the pilot runs revision B's ECO on
+       its own base database and signs off both revisions, power included.
+     - Route run 10, both revisions.
+   * - PW11
+     - The 2 mW allowance between the estimate and sign-off was not argued, and the plan had no
+       rule for a pilot that misses 96.0 mW.
+     - minor
+     - The estimate is run on route run 9's global-route database, and its gap to route run 9's
+       sign-off figure corrects A's estimate. A pilot over 96.0 mW sends the plan on to B.
+     - Power round 1 record, estimate on route run 9 at global route.
+   * - PW12
+     - The plan named banks from an activity table that it did not hold yet.
+     - minor
+     - The table is in the record.
+     - ``scripts/power/bank_activity.sh``.
+   * - PW13
+     - The listed clock-buffer parts left 1.001 mW of the 15.387 mW unnamed.
+     - minor
+     - The record names it (dummy loads, copies behind the macros, root delay buffers).
+     - ``scripts/power/breakdown.py``.
+
+The reading also worked these cases and found no fault: the figure of A from the kit's
+Liberty (14.612 mW for the eight port-1 clocks, and 2.07 mW less for one 512x32 macro in
+OpenSTA with ``clk1`` tied), the plan's sums, the constant ``addr1`` and ``csb1`` pins, A in
+scan shift, ``test_mode`` and resets, the tie cells and routing of ``clk1`` beside ``csb1``,
+B in the first cycle after a reset and during an access (the enable is latched in the low
+phase and the falling edge of the access always passes), B and C in scan shift (``scan_en``
+opens the gates), and revision B's two new flops, which join ungated leaves.

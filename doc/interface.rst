@@ -488,9 +488,12 @@ side sees the reset through its synchronizers.
        shadows return to their reset values; ``spec_ready`` and ``rpt_valid`` fall; a report
        in progress is cut; the register port keeps its state and ``reg_ack``
    * - ``rst_core_n`` asserted during a register request
-     - the request is acknowledged after the core reset ends; a write leaves either its value
-       or the reset value (when it was performed before the reset, which then cleared it), and
-       a read returns the value from before or after the reset
+     - the request is acknowledged once. If the core performed it just before the reset, its
+       done flag may already be in the acknowledge synchronizer and reach the port during the
+       reset (see "Minimum reset lengths"). Otherwise it is performed and acknowledged after
+       the core reset ends. A write leaves either its value or the reset value (when it was
+       performed before the reset, which then cleared it), and a read returns the value from
+       before or after the reset
    * - ``rst_reg_n`` asserted
      - ``reg_ack`` falls and the port returns to idle; the core keeps running
    * - ``rst_reg_n`` asserted during a register request
