@@ -348,7 +348,7 @@ A request in cycle t is taken by the macro at the end of cycle t. The macro driv
 data after the falling edge of cycle t + 1, the wrapper's read register takes it at the end
 of that cycle, and ``rdata`` is valid in cycle t + 2 and holds until the next read. The read
 register sits in a row along the macro's data pins, because the macro's output may drive
-only 27.6 fF. Port 1 is tied inactive (``csb1`` high).
+only 27.6 fF. Port 1 is tied inactive, with ``csb1`` and ``clk1`` high (see "Power").
 
 Connections between units
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,7 +539,7 @@ run 8 one leaf held 21 registers and half the leaves spread their registers over
 free ones, and the three phasor gates hang on one clock net at one tree level. The builder can
 put one gate behind a balancing buffer (lane 1 in route run 3, whose registers were then
 clocked 0.26 ns after the ungated ones), so the clock-tree stage moves every gate onto the net
-of the shallowest one and repairs hold afterwards. The eight SRAM clock pins are taken off the clock before the tree is built and
+of the shallowest one and repairs hold afterwards. The eight SRAM ``clk0`` pins are taken off the clock before the tree is built and
 each is then driven by a clkbuf_16 of its own, placed at the nearest leaf of the register
 tree and fed from that leaf's branch, so that an SRAM is clocked with the registers that
 feed and read it. Registers that the builder leaves on a branch net move to the nearest
@@ -598,6 +598,26 @@ Targets, at ss_100C_1v60 and ff_n40C_1v95 with extracted parasitics:
 The sign-off command measures skew at the port registers; the project's clock check
 measures the rest (see the runs records).
 
+Power
+-----
+
+The block draws its power in the macros and the clock. The kit's SRAM views charge a fixed
+energy on every transition of each clock pin, whether the port is selected or not:
+13.808 pJ for the 512x32 macro and 9.389 and 9.589 pJ for the 1024x8 and 256x32 macros. At
+75 MHz that is 2.071, 1.408 and 1.438 mW a clock pin, and the sign-off power adds 5 mW for
+each macro. Port 1 never reads, so the wrappers hold ``clk1`` high. In release 1.1 it ran
+with ``clk``, and the eight port-1 clocks drew 14.6 mW of the 106.8 mW on the workload run
+(power round 1 record). The clock is held high, not low, because the port's select flop
+keeps its power-up state without a clock edge, and its wordline enable is the inverted
+clock ANDed with that flop. A low clock could leave one port-1 wordline on for good. These
+figures are the sign-off model's. The macro's netlist suggests that an unselected port
+draws far less on silicon than its view charges, so the real saving is smaller.
+
+Of the rest, the clock tree and the flops take about 30 mW, almost all of it at the clock
+edge, because only the lanes' phasor registers sit behind a clock gate. The lanes' logic
+takes about 5 mW and every other unit's logic under 1 mW. The power budget is 96.0 mW on
+the workload run, in both revisions.
+
 Size
 ----
 
@@ -654,20 +674,6 @@ side south. With 386,746 um2 of cells and 2,019,951 um2 of macros, the core is 2
 45.00% on the database after scan insertion, before placement. The RTL frozen again at
 e11b8e1 has 382,651 um2 of cells, which gives 44.92% in the same outline.
 
-RTL freeze
-----------
-
-The outline was fixed at the first RTL freeze (content of commit 953b65b), and the limits
-hold it with a die-area goal of 5,395,000 to 5,480,000 um2 and an aspect of 1.55 to 1.65. The
-floorplan stage sets the core at 6,352 sites by 673 rows, whatever the netlist, and reports
-the starting utilization that results.
-
-The RTL changed once after that freeze, because the lockstep comparison with the first
-passing RTL (ef742d0) failed on the report timing. The peak search's insert and the delay
-unit's CORDIC were restored to that RTL's cycle timing (commits dba4bbf and e11b8e1), and the
-RTL is frozen again at the content of e11b8e1. Later changes to the function come as the ECO
-on the frozen layout.
-
 The pair banks form a quad at the north centre, all four in R0 with their data edges south.
 The lanes sit south of the quad, where the lower banks' data edges face them and the pair
 builder and the correlator's read registers lie between. The upper banks' data edges face a
@@ -708,6 +714,25 @@ middle, 3.0 mV or 0.17% of 1.8 V. The 3% target would allow straps far narrower,
 carries no signal and wider straps cost nothing. The met4 straps are spaced so that every
 cell lies within 13.6 um of one. The sign-off run of route run 3 with this feed measured
 0.20% (3.6 mV) on each rail.
+
+RTL freeze
+----------
+
+The outline was fixed at the first RTL freeze (content of commit 953b65b), and the limits
+hold it with a die-area goal of 5,395,000 to 5,480,000 um2 and an aspect of 1.55 to 1.65. The
+floorplan stage sets the core at 6,352 sites by 673 rows, whatever the netlist, and reports
+the starting utilization that results.
+
+The RTL changed once after that freeze, because the lockstep comparison with the first
+passing RTL (ef742d0) failed on the report timing. The peak search's insert and the delay
+unit's CORDIC were restored to that RTL's cycle timing (commits dba4bbf and e11b8e1), and the
+RTL is frozen again at the content of e11b8e1. Later changes to the function come as the ECO
+on the frozen layout.
+
+The RTL changed a third time for power, in release 1.2. The memory wrappers hold each
+macro's ``clk1`` high instead of driving it from ``clk``, which stops the clock of a port
+that never reads (see "Power"). No register or output changes, and the lockstep comparison
+with ef742d0 passes on every output in every cycle of the workload run.
 
 Timing budget
 -------------

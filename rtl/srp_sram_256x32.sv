@@ -12,7 +12,10 @@ module srp_sram_256x32 (
   logic [31:0] macro_dout;
   logic        read_taken;
 
-  // Port 1 is tied inactive and its read data is left open.
+  // Port 1 is tied inactive and its read data is left open. Its clock is held high, since
+  // the macro draws the same energy on every clock edge whether selected or not. High and not
+  // low, because the port's select flop keeps its power-up state without a clock edge, and only
+  // a high clock keeps that port's wordline and sense enables off.
   /* verilator lint_off PINCONNECTEMPTY */
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
     .clk0   (clk),
@@ -22,7 +25,7 @@ module srp_sram_256x32 (
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (macro_dout),
-    .clk1   (clk),
+    .clk1   (1'b1),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  ()

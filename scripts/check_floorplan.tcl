@@ -190,6 +190,34 @@ foreach inst $macros {
   }
 }
 
+# port 1 held inactive
+# Both pins must sit on a tie-high output. A clk1 held low would leave the port's select flop
+# in its power-up state with its wordline enable open.
+proc tie_level {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "unconnected" }
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} continue
+    set driver [$other getInst]
+    if {[string match *__conb_1 [[$driver getMaster] getName]]} { return [[$other getMTerm] getName] }
+    return "driven by [$driver getName]/[[$other getMTerm] getName]"
+  }
+  return "undriven net [$net getName]"
+}
+foreach inst $macros {
+  foreach pin {clk1 csb1} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      fail "[$inst getName] has no $pin pin"
+      continue
+    }
+    set level [tie_level $iterm]
+    if {$level ne "HI"} {
+      fail "[$inst getName]/$pin is not tied high ($level)"
+    }
+  }
+}
+
 # orientations of the pair-bank quad
 foreach {pattern orientation} {u_pair_bank0/u_sram R0 u_pair_bank1/u_sram R0 u_pair_bank2/u_sram R0 u_pair_bank3/u_sram R0} {
   set found 0
