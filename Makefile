@@ -133,7 +133,7 @@ clean-flow:
 # Checks of the RTL and the bench, the flow through global placement, and the early sign-off
 SIGNOFF_CORES ?= 8
 CI_SIGNOFF_CORES ?= 6
-.PHONY: ci cases lanes lockstep xcheck scan-shift check-clocks own-checks signoff
+.PHONY: ci cases lanes lockstep xcheck scan-shift check-clocks own-checks signoff power-estimate
 
 cases:
 	python3 model/srp_model.py --selftest
@@ -193,6 +193,11 @@ signoff:
 	  $$((eco_layout_done - flow_done)) $$((end - base_done)) $$((end - start)) $$status; } \
 	  | tee build/signoff_time.txt; \
 	exit $$status
+
+# power on the workload run of a stage database (DB, default global route), with the activity
+# of its own netlist and estimated parasitics, or SPEF's
+power-estimate:
+	scripts/power/estimate.sh $(or $(DB),$(BUILD_DIR)/groute.odb) $(or $(POWER_OUT),build/power) $(SPEF)
 
 lanes:
 	scripts/lanes_check.sh 3 5 6
