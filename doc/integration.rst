@@ -75,8 +75,14 @@ The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, on 67 horizontal 
 each, 3.2 um wide at a 27.2 um pitch, which run across the whole core and end at its east and
 west edges. The chip's grid must join every strap at both ends, because no metal above met5
 can reach the straps in between. The block's static drop was judged with exactly that feed
-(134 points a net, at the strap ends) with the workload's power (106.8 mW in route run 5), and came to 0.2% of the
+(134 points a net, at the strap ends) with the workload's power (106.8 mW in route run 9), and came to 0.2% of the
 supply. The SRAMs are counted at 5 mW each, so the power and drop figures are estimates.
+
+From release 1.2 the macros' port-1 clocks are held high, which takes 14.6 mW off the
+workload power in the sign-off model (92.0 mW in route run 10, the pilot of release 1.2,
+with a drop of 0.16%). The kit's SRAM views charge every clock transition whatever the
+select, and that saving rests on them. The macro's netlist suggests that an unselected port
+draws far less on silicon, so the chip's budget should not count on the whole 14.6 mW.
 
 Views
 -----

@@ -307,3 +307,17 @@ and later runs are compared with them.
      - 0 router and DRC violations, 0 antenna nets, LVS passes; 0 slew pins
      - 437,500 um2 of cells, 5.45 mm2 die
      - route_run9.rst
+   * - route 10
+     - 407076e (port-1 clocks held high), flow of 760c0f4
+     - GDS and the base revision's sign-off in one ``make signoff`` (first pilot of release
+       1.2); one full route; power 92.037 mW (base); own checks pass in the base revision;
+       sign-off failed only ``rebuilt`` (older views) and the power goal's pending row. The
+       machine was shut down during revision B's sign-off, and its results, views and
+       recorded figures were lost
+     - +2.019 (both modes)
+     - 0
+     - +0.069 (both modes)
+     - 0 at global route
+     - 0 router and DRC violations, 0 antenna nets, LVS passes; 0 slew pins
+     - 437,879 um2 of cells, 5.45 mm2 die
+     - route_run10.rst

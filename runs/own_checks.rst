@@ -16,6 +16,21 @@ bank 2 was turned to R0 and the first two pins were swapped::
     scan chain lengths: 696 696 696 695 696 696 696 81
     check_floorplan: 2 failures
 
+The port-1 rule of the same check, added for release 1.2, read route run 9's final
+database, where ``clk1`` still hangs on the SRAM clock buffers::
+
+    FAIL u_correlator/u_pair_bank0/u_sram/clk1 is not tied high (driven by sram_clkbuf_2/X)
+    ...
+    FAIL u_peak/u_fine_power/u_sram/clk1 is not tied high (driven by sram_clkbuf_16/X)
+    check_floorplan: 8 failures
+
+Power estimate
+--------------
+
+``scripts/power/estimate.sh`` given a parasitics file that does not exist stops at once with
+``POWER FAIL parasitics .../6_final_typ.spef not found``. Its power step, given the first
+10 MB of a 19 MB SAIF, stops with ``[ERROR STA-0169]`` and ``POWER FAIL SAIF ... not read``.
+
 Lane-count check
 ----------------
 

@@ -24,6 +24,17 @@ commit, from an empty build folder, gave SIGNOFF PASS for the base revision and 
 B, and every own check passed on both, the clock check at both corners included.
 `signoff run --release` on that run's databases gives SIGNOFF PASS for both revisions too.
 Release 1.0 (1e515cd, route run 6) missed the clock skew target and is superseded.
+Release 1.1 stays buildable from its commit.
+
+**Release 1.2**, for a workload power of at most 96.0 mW, is under way and not yet released
+or signed off. The memory wrappers now hold each SRAM's unused port-1 clock high (commit
+407076e, `runs/power_run1.rst`). Route run 10, the first pilot (`runs/route_run10.rst`),
+measured 92.037 mW in the base revision, against release 1.1's 106.8 mW, and passed every
+other sign-off check but `rebuilt` (new views) and every own check in the base revision. The
+machine was shut down during its revision B sign-off, and its views and recorded figures were
+lost, so route run 11 repeats the pilot. The release run, one `make signoff` of the commit
+that holds the new views from an empty build folder, has not been run yet, so the table below
+still gives release 1.1.
 
 The table gives release 1.1's figures, all from route run 9.
 
@@ -81,7 +92,12 @@ What is open:
   does not test the phasor gates' shared net or the SRAM clock buffers' nets for a detour
   round a macro (design review, clock plan rows CT1, CT2 and CT5).
 * The SRAM macros have a typical Liberty view only, so every figure through them is an
-  estimate.
+  estimate. Their power view charges every clock transition whatever the select, so most of
+  release 1.2's saving (14.6 mW from the port-1 clocks) is the sign-off model's and may be
+  far smaller on silicon (design review, power plan row PW4).
+* Release 1.2: revision B's power on the new RTL, the views commit, the release run and the
+  `--release` verdicts are still to come. Until then the power budget of 96.0 mW is met only
+  in the first pilot's base revision.
 
 ## Layout of the repository
 
@@ -94,7 +110,7 @@ What is open:
 | `tests/` | generated cases, the lockstep and lane-count harnesses, a clock-gate model for own simulations |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the OpenROAD stages from floorplan to extraction, GDS streaming, the hand-off views and the layout pictures |
-| `scripts/` | the own checks: floorplan, clock tree, scan shift, four-state reset, lockstep comparison, lane count; in `scripts/closure/` the slew classification and clock tree map |
+| `scripts/` | the own checks: floorplan, clock tree, scan shift, four-state reset, lockstep comparison, lane count; in `scripts/closure/` the slew classification and clock tree map; in `scripts/power/` the power estimate, breakdown and bank activity |
 | `signoff/` | sign-off configuration, the locked limits, the variant files of both revisions, the open items |
 | `eco/` | revision B: RTL and bench patches, applied by make to a copy, and its make targets |
 | `views/` | committed LEF, Liberty and SDC of the hand-off views |
@@ -132,8 +148,14 @@ The own checks, each seen failing once on a wrong input (`runs/own_checks.rst`):
 | `make xcheck` | `scripts/reset_xcheck.sh` | no control output is unknown after reset, in Icarus with four-state values |
 | `make scan-shift` | `scripts/scan_shift.sh` | every chain of the final netlist shifts three patterns from `scan_in` to `scan_out` |
 | `make check-clocks` | `scripts/check_clocks.tcl` | skew and insertion delay of both clocks, gated branches and SRAM clock pins, at both corners with the extracted parasitics |
-| `make check-floorplan` | `scripts/check_floorplan.tcl` | starting utilization as the specification counts it, aspect, macro places, pin side and order, chain balance and ends |
+| `make check-floorplan` | `scripts/check_floorplan.tcl` | starting utilization as the specification counts it, aspect, macro places, pin side and order, chain balance and ends, port-1 pins of every macro tied high |
 | `make lanes`, `make lockstep` | `scripts/lanes_check.sh`, `scripts/lockstep.sh` | the RTL at other lane counts, and cycle-exact agreement with a reference commit |
+
+`make power-estimate DB=...` gives the workload power of a stage database from a simulation
+of its own netlist (`scripts/power/estimate.sh`, about 40 minutes), to judge a change before
+routing. `scripts/power/breakdown.py` sums a sign-off run's `power/instances.tsv` by unit and
+cell class, and `scripts/power/bank_activity.sh` measures on the RTL how often each register
+bank loads and each unit waits.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`,
 `droute`, `elec` (electrical repair and clock trim on the extracted route), `final`, `extract`,
