@@ -40,9 +40,53 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set channel [open $report]
 set lines [split [string trim [read $channel]] "\n"]
 close $channel
-if {[llength $lines] && [lindex $lines 0] ne ""} {
-  fail "check_setup in $mode: [llength $lines] lines in $report, first: [lindex $lines 0]"
+
+# The SRAMs' port-1 clocks sit on tie-high cells, so the timer lists them as unclocked.
+# Only that warning, and only for such pins, may stand.
+proc tied_high_clk1 {name} {
+  if {![regexp {^(.*)/clk1$} $name -> inst_name]} { return 0 }
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { return 0 }
+  set net [[$inst findITerm clk1] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {[string match *__conb_1 [[[$iterm getInst] getMaster] getName]] &&
+                    [[$iterm getMTerm] getName] eq "HI"}]
+    }
+  }
+  return 0
 }
+set unclocked {}
+set listed 0
+set other {}
+set in_unclocked 0
+foreach line $lines {
+  if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> count]} {
+    set in_unclocked 1
+    incr listed $count
+  } elseif {$in_unclocked && [regexp {^  (\S+)$} $line -> pin]} {
+    lappend unclocked $pin
+  } elseif {$line ne ""} {
+    set in_unclocked 0
+    lappend other $line
+  }
+}
+set tied 0
+foreach pin $unclocked {
+  if {[tied_high_clk1 $pin]} {
+    incr tied
+  } else {
+    fail "check_setup in $mode: unclocked pin $pin is not a macro clk1 on a tie-high cell"
+  }
+}
+if {[llength $unclocked] != $listed} {
+  fail "check_setup in $mode: $listed unclocked pins announced, [llength $unclocked] listed"
+}
+if {[llength $other]} {
+  fail "check_setup in $mode: [llength $other] other lines in $report, first: [lindex $other 0]"
+}
+puts "check_setup in $mode: $tied of [llength $unclocked] unclocked pins are macro clk1 pins tied high"
 
 # macros
 set core [$block getCoreArea]

@@ -31,6 +31,23 @@ Power estimate
 ``POWER FAIL parasitics .../6_final_typ.spef not found``. Its power step, given the first
 10 MB of a 19 MB SAIF, stops with ``[ERROR STA-0169]`` and ``POWER FAIL SAIF ... not read``.
 
+CI flow check
+-------------
+
+``flow/checks.tcl`` fails on any line of OpenSTA's ``check_setup`` report, except the
+unclocked-pin warning for an SRAM ``clk1`` that sits on a tie-high output. Two wrong
+databases were made from a global-placement database of 1cf6fed. In the first, one scan flop's
+clock pin was moved onto the tie-high net of ``u_pair_bank0``'s ``clk1``::
+
+    FAIL check_setup in func: unclocked pin u_correlator/bin_data[0]$_DFFE_PP_/CLK is not a macro clk1 on a tie-high cell
+    FAIL check_setup in func: 7 other lines in .../check_setup_func.txt, first: Warning: There are 6 unconstrained endpoints.
+    checks (func): 2 failures
+
+In the second, ``u_pair_bank0``'s ``clk1`` was moved onto the net of its ``addr0[0]``::
+
+    FAIL check_setup in func: unclocked pin u_correlator/u_pair_bank0/u_sram/clk1 is not a macro clk1 on a tie-high cell
+    checks (func): 1 failures
+
 Lane-count check
 ----------------
 

@@ -378,6 +378,12 @@ low-cut case (``LANES PASS`` on the low-cut and two-talker cases), and
 ``signoff run --only lock,design,bench,coverage,mutants`` in both revisions, with the same
 three mutant survivors as release 1.1 (``runs/mutants.rst``).
 
+The CI flow check (``make ci-flow``) was not run on 407076e before the pilots, and it failed
+there: its ``check_setup`` step allowed no line at all, and the timer now lists the eight
+``clk1`` pins as unclocked (``Warning: There are 8 unclocked register/latch pins.``). The
+check now accepts that warning for a macro ``clk1`` on a tie-high output only, and still
+fails on any other line (own-checks record, CI flow check). The flow's stages do not read it.
+
 .. list-table::
    :header-rows: 1
 
