@@ -551,8 +551,9 @@ Power plan
      - ``clk1`` is tied high, which holds the inverted clock and so both enables low whatever
        the flop holds. The floorplan check requires ``clk1`` and ``csb1`` of every macro on a
        tie-high output.
-     - Floorplan check on the placed and final databases of route run 10. Seen failing on route
-       run 9's final database, where ``clk1`` is on the SRAM clock buffers.
+     - Floorplan check on the final databases of route runs 10 and 11, both revisions in route
+       run 11. Seen failing on route run 9's final database, where ``clk1`` is on the SRAM
+       clock buffers.
    * - PW2
      - The plan said that A leaves every branch as it is. Each of the eight ``clk1`` buffers
        comes off a leaf net, so those leaves move by a few tens of picoseconds against 0.025 ns
@@ -619,7 +620,8 @@ Power plan
      - serious
      - The specification records the third RTL change, and the pilot runs revision B's ECO on
        its own base database and signs off both revisions, power included.
-     - Route run 10, both revisions.
+     - Route run 11, both revisions (route run 10's revision B results were lost with its
+       machine).
    * - PW11
      - The 2 mW allowance between the estimate and sign-off was not argued, and the plan had no
        rule for a pilot that misses 96.0 mW.

@@ -321,3 +321,17 @@ and later runs are compared with them.
      - 0 router and DRC violations, 0 antenna nets, LVS passes; 0 slew pins
      - 437,879 um2 of cells, 5.45 mm2 die
      - route_run10.rst
+   * - route 11
+     - 4bc8a21 (flow inputs of 407076e), flow of 760c0f4
+     - GDS, views and the sign-off run of both revisions, part by part (second pilot of release
+       1.2, on a new machine); one full route; power 92.037 mW (base) and 92.080 mW
+       (revision B); every base figure equal to route run 10's; own checks pass in both
+       revisions; sign-off failed only ``rebuilt`` (older views) and the power goal's pending
+       row in both
+     - +2.019 (base), +2.018 (revision B)
+     - 0
+     - +0.069 (base), +0.070 (revision B)
+     - 0 at global route
+     - 0 router and DRC violations, 0 antenna nets, LVS passes; 0 slew pins
+     - 437,879 um2 of cells (revision B 438,815), 5.45 mm2 die
+     - route_run11.rst

@@ -151,9 +151,9 @@ the term tree out gave the figures above.
 Routed slack of both revisions
 ------------------------------
 
-Route run 9 (release 1.1), the flow's final report at ss_100C_1v60 with extracted parasitics
-and the lane clock gate's latency in the phasor register's clock (revision B from ``make
-eco-report`` on its final database from the same run):
+Route run 11 (the pilot of release 1.2), the flow's final report at ss_100C_1v60 with
+extracted parasitics and the lane clock gate's latency in the phasor register's clock
+(revision B from ``make eco-report`` on its final database from the same run):
 
 .. list-table::
    :header-rows: 1
@@ -164,19 +164,39 @@ eco-report`` on its final database from the same run):
      - revision B (ns)
    * - loop, phasor to phasor
      - 0, 1, 2
-     - 2.474, 2.921, 3.052
-     - 2.474, 2.920, 3.052
+     - 2.982, 2.693, 3.055
+     - 2.981, 2.693, 3.055
    * - accumulate, copy to term
      - 0, 1, 2
-     - 4.454, 4.415, 3.607
-     - 4.086, 4.082, 3.297
+     - 4.076, 3.956, 3.823
+     - 3.607, 3.630, 3.474
 
 The accumulate path keeps more than the 1.5 ns that the low-cut change needs in both
-revisions. The change costs the accumulate path 0.31 to 0.37 ns and leaves the loop within
-0.001 ns. Route run 6 (release 1.0) gave loop slack 2.459, 2.951 and 3.101 ns and accumulate
-slack 4.527, 4.280 and 3.562 ns (base) and 4.170, 3.947 and 3.244 ns (revision B). Route run 5
-gave loop slack 2.423, 2.961 and 3.123 ns in both revisions and accumulate slack 4.363, 4.288
-and 3.547 ns (base) and 3.993, 3.980 and 3.230 ns (revision B).
+revisions. The change costs the accumulate path 0.33 to 0.47 ns and leaves the loop within
+0.001 ns. Release 1.2 differs from release 1.1 only in the SRAM wrappers, so these paths
+moved with the new placement and tree alone.
+
+Earlier runs, base revision and then revision B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - loop, lanes 0 to 2 (ns)
+     - accumulate, base (ns)
+     - accumulate, revision B (ns)
+   * - route run 9 (release 1.1)
+     - 2.474, 2.921, 3.052 (revision B 2.474, 2.920, 3.052)
+     - 4.454, 4.415, 3.607
+     - 4.086, 4.082, 3.297
+   * - route run 6 (release 1.0)
+     - 2.459, 2.951, 3.101
+     - 4.527, 4.280, 3.562
+     - 4.170, 3.947, 3.244
+   * - route run 5
+     - 2.423, 2.961, 3.123 (both revisions)
+     - 4.363, 4.288, 3.547
+     - 3.993, 3.980, 3.230
 
 Not checked
 -----------
