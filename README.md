@@ -28,13 +28,13 @@ Release 1.1 stays buildable from its commit.
 
 **Release 1.2**, for a workload power of at most 96.0 mW, is under way and not yet released
 or signed off. The memory wrappers now hold each SRAM's unused port-1 clock high (commit
-407076e, `runs/power_run1.rst`). Route run 10, the first pilot (`runs/route_run10.rst`),
-measured 92.037 mW in the base revision, against release 1.1's 106.8 mW, and passed every
-other sign-off check but `rebuilt` (new views) and every own check in the base revision. The
-machine was shut down during its revision B sign-off, and its views and recorded figures were
-lost, so route run 11 repeats the pilot. The release run, one `make signoff` of the commit
-that holds the new views from an empty build folder, has not been run yet, so the table below
-still gives release 1.1.
+407076e, `runs/power_run1.rst`). Route run 11, the pilot (`runs/route_run11.rst`), measured
+92.037 mW in the base revision and 92.080 mW in revision B, against release 1.1's 106.8 and
+106.9 mW. It passed every other sign-off check but `rebuilt` (new views) and every own check
+in both revisions. Its views and recorded figures are committed in f46f174, and the release
+run, one `make signoff` of that commit from an empty build folder (route run 12), has not
+finished yet, so the table below still gives release 1.1. Route run 10, the first pilot, gave
+the same base figures, and its revision B results were lost with its machine.
 
 The table gives release 1.1's figures, all from route run 9.
 
@@ -95,9 +95,8 @@ What is open:
   estimate. Their power view charges every clock transition whatever the select, so most of
   release 1.2's saving (14.6 mW from the port-1 clocks) is the sign-off model's and may be
   far smaller on silicon (design review, power plan row PW4).
-* Release 1.2: revision B's power on the new RTL, the views commit, the release run and the
-  `--release` verdicts are still to come. Until then the power budget of 96.0 mW is met only
-  in the first pilot's base revision.
+* Release 1.2: the release run of f46f174 and its `--release` verdicts are still to come.
+  Until then the power budget of 96.0 mW is met only in the pilot.
 
 ## Layout of the repository
 
