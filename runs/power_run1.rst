@@ -376,7 +376,10 @@ The RTL change (commit 407076e) passed its checks before any layout run: lockste
 ef742d0 over the workload (1,855,123 cycles, every output), revision B's patches and its
 low-cut case (``LANES PASS`` on the low-cut and two-talker cases), and
 ``signoff run --only lock,design,bench,coverage,mutants`` in both revisions, with the same
-three mutant survivors as release 1.1 (``runs/mutants.rst``).
+three mutant survivors as release 1.1 (``runs/mutants.rst``). Revision B's RTL on top of
+it, with ``LOW_CUT`` clear, was compared later, during the release run, with ``make
+eco-lockstep`` against ef742d0 and against 407076e itself, and both passed over the workload
+(``LOCKSTEP PASS core_cycles 1855123 report_words 10``).
 
 The CI flow check (``make ci-flow``) was not run on 407076e before the pilots, and it failed
 there: its ``check_setup`` step allowed no line at all, and the timer now lists the eight
