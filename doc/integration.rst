@@ -75,13 +75,13 @@ The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, on 67 horizontal 
 each, 3.2 um wide at a 27.2 um pitch, which run across the whole core and end at its east and
 west edges. The chip's grid must join every strap at both ends, because no metal above met5
 can reach the straps in between. The block's static drop was judged with exactly that feed
-(134 points a net, at the strap ends) with the workload's power (106.8 mW in route run 9), and came to 0.2% of the
-supply. The SRAMs are counted at 5 mW each, so the power and drop figures are estimates.
+(134 points a net, at the strap ends) with the workload's power (92.0 mW in route run 12),
+and came to 0.16% of the supply. The SRAMs are counted at 5 mW each, so the power and drop
+figures are estimates.
 
 From release 1.2 the macros' port-1 clocks are held high, which takes 14.6 mW off the
-workload power in the sign-off model (92.0 mW in route run 10, the pilot of release 1.2,
-with a drop of 0.16%). The kit's SRAM views charge every clock transition whatever the
-select, and that saving rests on them. The macro's netlist suggests that an unselected port
+workload power in the sign-off model (106.8 mW in release 1.1). The kit's SRAM views charge
+every clock transition whatever the select, and that saving rests on them. The macro's netlist suggests that an unselected port
 draws far less on silicon, so the chip's budget should not count on the whole 14.6 mW.
 
 Views
@@ -118,16 +118,16 @@ Liberty view, so every figure through them is an estimate.
 The LEF, Liberty and SDC files of both revisions are committed under ``views/base`` and
 ``views/eco``, and the sign-off command checks that they equal the ones built.
 
-Both clock trees are long: at the slow corner the registers are clocked about 3.45 ns after
-the ``clk_core`` pin, and a chain of clock buffers holds ``clk_reg`` to the same latency so
-that one tester clock can drive both pins in scan shift. The timing views carry these
+Both clock trees are long: at the slow corner the registers are clocked about 3.46 ns after
+the ``clk_core`` pin, and a chain of clock buffers holds ``clk_reg`` within 0.15 ns of that
+latency so that one tester clock can drive both pins in scan shift. The timing views carry these
 latencies.
 
 Figures of the final layout
 ---------------------------
 
-These come from route run 9, the run that built both revisions from one checkout in one
-``make signoff`` (release 1.1). No pin exceeds the 0.75 ns slew limit in either revision, and
+These come from route run 12, the run that built both revisions from one checkout in one
+``make signoff`` (release 1.2). No pin exceeds the 0.75 ns slew limit in either revision, and
 both clock trees meet their targets. Figures through the SRAMs (their clock-to-output and
 setup, the power that they draw, and the insertion delay to their clock pins) rest on their
 typical-only views and are estimates.
@@ -139,23 +139,23 @@ typical-only views and are estimates.
      - base revision
      - revision B
    * - setup slack, ss_100C_1v60, functional mode
-     - +1.825 ns
-     - +1.824 ns
+     - +2.019 ns
+     - +2.018 ns
    * - hold slack, ff_n40C_1v95, both modes
      - +0.069 ns
      - +0.070 ns
    * - clock insertion at the registers, ss (clk_core, clk_reg mean)
-     - 3.45 ns, 3.51 ns
-     - 3.45 ns, 3.51 ns
+     - 3.46 ns, 3.33 ns
+     - 3.46 ns, 3.34 ns
    * - clk_core skew at the registers, ss and ff
-     - 0.375 ns, 0.126 ns
-     - 0.364 ns, 0.124 ns
+     - 0.328 ns, 0.119 ns
+     - 0.326 ns, 0.119 ns
    * - static IR drop, strap-end feed
-     - 0.198% (3.56 mV)
-     - 0.198% (3.56 mV)
+     - 0.160% (2.88 mV)
+     - 0.160% (2.88 mV)
    * - power on the workload run (estimate)
-     - 106.8 mW
-     - 106.9 mW
+     - 92.0 mW
+     - 92.1 mW
    * - pins
      - 179 on the south edge, in the order above
      - the same

@@ -5,9 +5,9 @@ One row per run that decided something. Slack is at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold), with placement parasitics and ideal clocks unless the stage says
 otherwise. Area is the standard-cell design area that OpenROAD reports after the stage.
 For a routed run, slack is the sign-off command's, with extracted parasitics, and DRC is
-its klayout deck run. ``signoff.csv`` holds the main figures of route run 8's sign-off runs,
-written by ``signoff run signoff/srp.toml --record``. Route run 9 recorded the same figures,
-and later runs are compared with them.
+its klayout deck run. ``signoff.csv`` holds the main figures of route run 11's sign-off runs
+(release 1.2), written by ``signoff run signoff/srp.toml --record``. Route run 12, the release
+run, matched them. Release 1.1's figures came from route run 8 and were matched by route run 9.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +335,16 @@ and later runs are compared with them.
      - 0 router and DRC violations, 0 antenna nets, LVS passes; 0 slew pins
      - 437,879 um2 of cells (revision B 438,815), 5.45 mm2 die
      - route_run11.rst
+   * - route 12
+     - f46f174 (release 1.2), RTL of 407076e, flow of 760c0f4
+     - GDS and the whole sign-off run of both revisions with the release bars in one ``make
+       signoff`` from an empty build folder (release run of release 1.2); one full route;
+       power 92.037 mW (base) and 92.080 mW (revision B); SIGNOFF PASS in both, every own
+       check passes, every figure equal to route run 11's
+     - +2.019 (base), +2.018 (revision B)
+     - 0
+     - +0.069 (base), +0.070 (revision B)
+     - 0 at global route
+     - 0 router and DRC violations, 0 antenna nets, LVS passes; 0 slew pins
+     - 437,879 um2 of cells (revision B 438,815), 5.45 mm2 die
+     - route_run12.rst

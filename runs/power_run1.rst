@@ -445,3 +445,11 @@ activity through such an arc, so the logic that only the SRAMs' read data drive 
 and that version read 0.21 mW low in the combinational group on the final database. The
 final database's 106.836 mW comes from the script as committed, and route run 10's power
 step ran after that change. An estimate takes about 40 minutes, most of it in Verilator's SAIF writer.
+
+Release 1.2
+-----------
+
+Measure A alone met the budget. Route run 11, the pilot, and route run 12, the release run
+of f46f174, both gave 92.037 mW in the base revision and 92.080 mW in revision B against
+96.0 mW, with SIGNOFF PASS under the release bars in both revisions in route run 12
+(``runs/route_run12.rst``). Measures B to F were not tried.

@@ -10,59 +10,53 @@ block (top `srp`) with eight SRAM macros, clocked at 75 MHz, with a register por
 
 ![routed layout](doc/layout.png)
 
-Routed layout of route run 9, the release run of release 1.1 (RTL of commit e11b8e1, flow of
-760c0f4, commit 203dab1), drawn from the GDS by `flow/gds_image.py`: met2 red, met3 green,
+Routed layout of route run 12, the release run of release 1.2 (RTL of commit 407076e, flow of
+760c0f4, commit f46f174), drawn from the GDS by `flow/gds_image.py`: met2 red, met3 green,
 met4 blue, met5 straps grey. The eight SRAM macros fill the north half, the four pair banks in
 a quad with a data channel between its rows, and the three lanes, the delay unit and the
 intake lie south of the quad.
 
 ## Status
 
-**Release 1.1** is commit 203dab1, built and signed off by route run 9 (`runs/route_run9.rst`).
+**Release 1.2** is commit f46f174, built and signed off by route run 12 (`runs/route_run12.rst`).
 **Both revisions are signed off** under the specification's rule: one `make signoff` of that
-commit, from an empty build folder, gave SIGNOFF PASS for the base revision and for revision
-B, and every own check passed on both, the clock check at both corners included.
-`signoff run --release` on that run's databases gives SIGNOFF PASS for both revisions too.
-Release 1.0 (1e515cd, route run 6) missed the clock skew target and is superseded.
-Release 1.1 stays buildable from its commit.
+commit, from an empty build folder, with the sign-off command's release bars
+(`SIGNOFF_FLAGS=--release`), gave SIGNOFF PASS for the base revision and for revision B, and
+every own check passed on both, the clock check at both corners included. Release 1.2 holds
+the function, outline, macros, pins and limits of release 1.1 and draws 92.0 mW on the
+workload run in the base revision and 92.1 mW in revision B, against 106.8 and 106.9 mW in
+release 1.1 and the budget of 96.0 mW. The saving comes from one RTL change, which holds every
+SRAM's unused port-1 clock high (commit 407076e, `runs/power_run1.rst`). It rests on the
+SRAMs' typical-only power view (see below).
 
-**Release 1.2**, for a workload power of at most 96.0 mW, is under way and not yet released
-or signed off. The memory wrappers now hold each SRAM's unused port-1 clock high (commit
-407076e, `runs/power_run1.rst`). Route run 11, the pilot (`runs/route_run11.rst`), measured
-92.037 mW in the base revision and 92.080 mW in revision B, against release 1.1's 106.8 and
-106.9 mW. It passed every other sign-off check but `rebuilt` (new views) and every own check
-in both revisions. Its views and recorded figures are committed in f46f174, and the release
-run, one `make signoff` of that commit from an empty build folder (route run 12), has not
-finished yet, so the table below still gives release 1.1. Route run 10, the first pilot, gave
-the same base figures, and its revision B results were lost with its machine.
-
-The table gives release 1.1's figures, all from route run 9.
+**Release 1.1** is commit 203dab1, built and signed off by route run 9 (`runs/route_run9.rst`),
+and stays buildable from its commit. Release 1.0 (1e515cd, route run 6) missed the clock
+skew target and is superseded.
 
 | target | specification | base revision | revision B |
 |---|---|---|---|
-| core clock at ss_100C_1v60, setup | 13.333 ns, 0.4 ns uncertainty, 5% OCV | WNS +1.825 ns, TNS 0, both modes met at every corner (`slack`) | +1.824 ns, both modes met at every corner |
+| core clock at ss_100C_1v60, setup | 13.333 ns, 0.4 ns uncertainty, 5% OCV | WNS +2.019 ns, TNS 0, both modes met at every corner (`slack`) | +2.018 ns, both modes met at every corner |
 | hold at ff_n40C_1v95 | 50 ps uncertainty | +0.069 ns, both modes (`slack`) | +0.070 ns, both modes |
-| scan shift | 50 ns, one tester clock on both clock pins | setup +16.99 ns, hold met at every corner | setup +16.99 ns, hold met at every corner |
+| scan shift | 50 ns, one tester clock on both clock pins | setup +14.373 ns at ss, hold met at every corner | setup +14.374 ns at ss, hold met at every corner |
 | register-port clock | 20 ns, asynchronous | met; crossings bounded, each with its listed scheme (`crossings`) | met, the same crossings |
 | throughput | at most 1,200,000 cycles a frame | 926,917 cycles (`bench_frame_cycles`) | 926,917 cycles, with the low-cut runs of its bench |
-| lockstep | every output, every cycle, sustained workload | passes against the first passing RTL ef742d0 (1,855,123 cycles), run on the release RTL (unchanged since e11b8e1) | `LOW_CUT` clear: passes against ef742d0 and against the frozen RTL (1,855,123 cycles); `LOW_CUT` set: matches the model's low-cut case |
+| lockstep | every output, every cycle, sustained workload | passes against the first passing RTL ef742d0 (1,855,123 cycles), run on the release RTL of 407076e | `LOW_CUT` clear: passes against ef742d0 and against the release RTL of 407076e (1,855,123 cycles); `LOW_CUT` set: matches the model's low-cut case |
 | die outline | 5,395,000 to 5,480,000 um2, aspect 1.55 to 1.65 | 2942.16 x 1852.32 um, 5,449,822 um2, aspect 1.588 (`goals`) | the same (`frozen`) |
 | pins | south edge, frozen order | all on the south edge in order (floorplan check) | unchanged (`frozen`, floorplan check) |
 | cells | planned 37,000, ceiling 74,000 | 60,612 synthesized | 60,203 synthesized |
 | DRC, LVS, antennas, routing | clean | all clean, 0 router violations, one full route | all clean, 0 router violations |
 | slew and capacitance | 0.75 ns | 0 pins over at every corner (`electrical`) | 0 pins over at every corner (`electrical`) |
-| static IR drop | 3% per rail, fed at the met5 strap ends | 0.198% (3.56 mV) | 0.198% (3.56 mV) |
-| power | | 106.8 mW on the workload run, SRAMs at 5 mW each (estimate) | 106.9 mW (estimate) |
-| clock tree (own check) | skew 0.4 ns, gated branches 0.2 ns, SRAM pins 0.4 ns, insertion 4.5 ns | met: ss skew 0.375 ns (ff 0.126 ns); lane 0's branch +0.194 ns, SRAM pins within 0.151 ns, insertion 3.64 ns at most | met: ss skew 0.364 ns (ff 0.124 ns); lane 0's branch +0.192 ns, SRAM pins within 0.152 ns, insertion 3.64 ns at most |
+| static IR drop | 3% per rail, fed at the met5 strap ends | 0.160% (2.88 mV) | 0.160% (2.88 mV) |
+| power | at most 96.0 mW on the workload run, SRAMs at 5 mW each | 92.037 mW (`goals`; release 1.1: 106.847 mW), an estimate | 92.080 mW (release 1.1: 106.889 mW), an estimate |
+| clock tree (own check) | skew 0.4 ns, gated branches 0.2 ns, SRAM pins 0.4 ns, insertion 4.5 ns | met: ss skew 0.328 ns (ff 0.119 ns); lane 0's branch +0.070 ns, SRAM pins within 0.075 ns, insertion 3.63 ns at most | met: ss skew 0.326 ns (ff 0.119 ns); lane 0's branch +0.068 ns, SRAM pins within 0.075 ns, insertion 3.63 ns at most |
 | scan | full scan, 8 chains | 4,573 flops, every chain shifts in the final netlist | 4,575 flops, every chain shifts |
-| loop slack | the phasor loop closes, the accumulate path keeps 1.5 ns for the low-cut change | loop +2.474 ns, accumulate +3.607 ns at the worst lane (ss, extracted) | loop +2.474 ns, accumulate +3.297 ns at the worst lane |
-| ECO size | at most 300 cells added or moved; clock tree, macros, pins and outline kept | | 99 cells added, none moved, resized or removed; 10 of the new cells sized for their loads; clock tree, pins, order and outline kept (`frozen`); 8 macros unchanged (own check) |
-| sign-off in the release run | SIGNOFF PASS in both modes | SIGNOFF PASS: 30 checks pass, `rebuilt` 6 of 6 | SIGNOFF PASS: 30 checks pass, `frozen` 5 of 5 and `rebuilt` 6 of 6 |
-| release | `signoff run --release` | SIGNOFF PASS: 31 checks pass | SIGNOFF PASS: 31 checks pass |
+| loop slack | the phasor loop closes, the accumulate path keeps 1.5 ns for the low-cut change | loop +2.693 ns, accumulate +3.823 ns at the worst lane (ss, extracted) | loop +2.693 ns, accumulate +3.474 ns at the worst lane |
+| ECO size | at most 300 cells added or moved; clock tree, macros, pins and outline kept | | 100 cells added, none moved, resized or removed; 12 of the new cells sized for their loads; clock tree, pins, order and outline kept (`frozen`); 8 macros unchanged (own check) |
+| sign-off in the release run, with the release bars | SIGNOFF PASS in both modes | SIGNOFF PASS: 31 checks pass, `rebuilt` 6 of 6, `record` 17 of 17 | SIGNOFF PASS: 31 checks pass, `frozen` 5 of 5, `rebuilt` 6 of 6, `record` 20 of 20 |
 
-Every figure in the table is from route run 9 (`runs/route_run9.rst`) at commit 203dab1: the
-sign-off runs, the flow reports and the own checks of both revisions in its `make signoff`,
-and the `--release` runs on its databases. Route run 8, its pilot, gave the same figures.
+Every figure in the table is from route run 12 (`runs/route_run12.rst`) at commit f46f174: the
+sign-off runs, the flow reports and the own checks of both revisions in its `make signoff`.
+Route run 11, its pilot, gave the same figures.
 
 What is closed:
 
@@ -81,22 +75,25 @@ What is closed:
   eight chains, floorplan, and the clock check at both corners.
 * Revision B: specification, patches, bench runs, ECO stage with its cells sized for their
   loads, views.
+* Release 1.2's power budget: 92.0 mW in the base revision and 92.1 mW in revision B against
+  96.0 mW on the workload run (sign-off model, SRAMs at 5 mW each), from one RTL change that
+  passed lockstep with ef742d0 in both revisions, with every target of release 1.1 still met
+  (`runs/power_run1.rst`, design review, power plan rows PW1 to PW13).
 
 What is open:
 
-* The clock targets are met with little margin at ss: 0.025 ns on the skew and 6 ps on lane
-  0's gated branch in the base revision (`runs/clock_map.rst`). A change anywhere in the tree
-  or the placement can undo it.
-* The builder holds its leaf clusters of 20 registers within 60 um only as targets: one leaf
-  has 21 registers and half spread over more than 60 um (`runs/route_run8.rst`). The flow
+* The clock skew target is met with 0.072 ns of margin at ss in the base revision (0.074 ns
+  in revision B), and lane 0's gated branch has 0.130 ns left (`runs/clock_map.rst`). A
+  change anywhere in the tree or the placement can use that up.
+* The builder holds its leaf clusters of 20 registers within 60 um only as targets: no leaf
+  holds more than 20 registers, but 192 of 381 spread over more than 60 um (route run 11,
+  `runs/clock_map.rst`). The flow
   does not test the phasor gates' shared net or the SRAM clock buffers' nets for a detour
   round a macro (design review, clock plan rows CT1, CT2 and CT5).
 * The SRAM macros have a typical Liberty view only, so every figure through them is an
   estimate. Their power view charges every clock transition whatever the select, so most of
   release 1.2's saving (14.6 mW from the port-1 clocks) is the sign-off model's and may be
   far smaller on silicon (design review, power plan row PW4).
-* Release 1.2: the release run of f46f174 and its `--release` verdicts are still to come.
-  Until then the power budget of 96.0 mW is met only in the pilot.
 
 ## Layout of the repository
 
