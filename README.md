@@ -87,9 +87,8 @@ What is open:
   change anywhere in the tree or the placement can use that up.
 * The builder holds its leaf clusters of 20 registers within 60 um only as targets: no leaf
   holds more than 20 registers, but 192 of 381 spread over more than 60 um (route run 11,
-  `runs/clock_map.rst`). The flow
-  does not test the phasor gates' shared net or the SRAM clock buffers' nets for a detour
-  round a macro (design review, clock plan rows CT1, CT2 and CT5).
+  `runs/clock_map.rst`). The flow does not test the phasor gates' shared net or the SRAM
+  clock buffers' nets for a detour round a macro (design review, clock plan rows CT1, CT2 and CT5).
 * The SRAM macros have a typical Liberty view only, so every figure through them is an
   estimate. Their power view charges every clock transition whatever the select, so most of
   release 1.2's saving (14.6 mW from the port-1 clocks) is the sign-off model's and may be
