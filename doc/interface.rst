@@ -181,7 +181,8 @@ Spectrum input
 
 A frame is 1,024 words, sent microphone by microphone and, within a microphone, bin by bin.
 Word ``k`` (0 to 1023) carries microphone ``k / 128`` and bin ``4 + k % 128``, and only word
-1023 has ``spec_last`` set. Words may come with any number of idle cycles between them.
+1023 has ``spec_last`` set. Words may come with any number of idle cycles between them. A
+word that has not been accepted may be withdrawn or changed.
 
 The intake holds an expected word index. A word is accepted when ``spec_valid`` and
 ``spec_ready`` are both high. It matches when ``spec_mic``, ``spec_bin`` and ``spec_last``
@@ -217,8 +218,9 @@ are those of the expected index. A matching word advances the index, and a match
      - discarded, not counted
 
 "Word 0" means microphone 0, bin 4, ``spec_last`` low. Missing, repeated and out-of-range
-words and an early or late ``spec_last`` are therefore all caught. After a core reset the
-intake expects word 0, so the rest of a frame that was cut by the reset is dropped and
+words and an early or late ``spec_last`` are therefore all caught. ``DROP_COUNT`` counts a
+drop within 2 ``clk_core`` cycles of accepting the word that causes it. After a core reset
+the intake expects word 0, so the rest of a frame that was cut by the reset is dropped and
 counted once.
 
 The intake writes phases into two frame buffers in turn. ``spec_ready`` is high when the
@@ -247,7 +249,8 @@ Header word (position 0):
      - 0
    * - 28:16
      - frame
-     - frame number modulo 8,192, counted from 0 after a core reset
+     - number of the processed frame modulo 8,192, counted from 0 after a core reset; a
+       dropped frame takes no number
    * - 15:12
      - active
      - bit s set when slot s is active after this frame
@@ -286,7 +289,8 @@ An inactive slot reports all of bits 28:0 as they were when it was last active, 
 low (all zero if it has never been active). The direction encoding and the level are defined
 in the specification (sections "Direction grid" and "Talker slots").
 
-``rpt_valid`` is low while the core is in reset. A word stays on ``rpt_data`` with
+``rpt_valid`` is low while the core is in reset. A report's words may come with idle cycles
+between them. A word stays on ``rpt_data`` with
 ``rpt_valid`` high until it is taken. The report buffer holds one report. A frame starts
 only when the report buffer is empty and no finished frame waits for it. Back-pressure
 therefore reaches ``spec_ready`` once both frame buffers are full, and no frame is lost
@@ -305,8 +309,10 @@ A request is accepted while ``reg_req`` is high, ``reg_ack`` is low and both dom
 of reset. The request is a level, so a request raised while the core is in reset waits and
 is served once the core is ready. An accepted request is performed once in the core and then
 acknowledged. Counted from the ``clk_reg`` edge that first sees ``reg_req`` high to the edge
-that first sees ``reg_ack`` high, the latency is 6 to 8 cycles, and up to 11 for a
-``WINDOW_DATA`` read, which waits for the power bank port.
+that first sees ``reg_ack`` high, the latency is 5 to 8 cycles, and up to 11 for a
+``WINDOW_DATA`` read, which waits for the power bank port. A request that waits for a reset
+is served with the latency above, counted from the fifth ``clk_reg`` edge after the later
+release. ``reg_ack`` falls at the first ``clk_reg`` edge that sees ``reg_req`` low.
 
 Registers
 ---------
@@ -339,8 +345,9 @@ Word addresses. Unlisted addresses read as 0 and ignore writes.
      - RO
      - 0
      - bit 0 ``MAP_READY``: the power banks hold the complete map of frame ``MAP_FRAME``;
-       bit 1 ``BUSY``: a frame is being processed; bits 3:2 ``BUFFER_FULL``: frame buffers
-       holding complete frames; bits 28:16 ``MAP_FRAME``
+       bit 1 ``BUSY``: from the frame start until the last word of its report is taken;
+       bits 3:2 ``BUFFER_FULL``: bit 2 + b is set while frame buffer b holds a complete
+       frame; bits 28:16 ``MAP_FRAME``, numbered as in the report header
    * - 0x03
      - ``FRAME_COUNT``
      - RO
@@ -355,7 +362,8 @@ Word addresses. Unlisted addresses read as 0 and ignore writes.
      - ``LOADED_FRAME``
      - RO
      - 0
-     - bits 12:0: number of the first frame that used the current shadow values
+     - bits 12:0: number of the first frame that used the current shadow values, numbered
+       as in the report header
    * - 0x06
      - ``TRACK``
      - RW
@@ -365,7 +373,8 @@ Word addresses. Unlisted addresses read as 0 and ignore writes.
      - ``WINDOW_ADDR``
      - RW
      - 0
-     - bit 9 bank (0 coarse, 1 fine); bits 8:0 word address
+     - bit 9 bank (0 coarse, 1 fine); bits 8:0 word address; in the fine bank bit 8 is
+       ignored
    * - 0x08
      - ``WINDOW_DATA``
      - RO
@@ -391,12 +400,12 @@ sets ``LOADED_FRAME`` to that frame's number. A frame start is the cycle in whic
 begins to process a complete frame buffer; every result of that frame uses the shadows as
 they are after it.
 
-A write to ``CONTROL``, ``TRACK`` or any ``MIC_n`` clears a pending ``APPLY``, except a write
-to ``CONTROL`` with bit 1 set, which sets it. Writes to other registers leave it alone. A host therefore writes the whole
-configuration and then ``CONTROL`` with ``APPLY`` set, and a frame never mixes two
-configurations. When a write and a frame start meet in one cycle, the load takes the
-values from before the write, and a write that sets ``APPLY`` in that cycle leaves it
-pending for the next frame.
+A write to ``CONTROL``, ``TRACK`` or any ``MIC_n`` clears a pending ``APPLY``, except a
+write to ``CONTROL`` with bit 1 set, which sets it. Writes to other registers leave it
+alone. A host therefore writes the whole configuration and then ``CONTROL`` with ``APPLY``
+set, and a frame never mixes two configurations. When a write and a frame start meet in one
+cycle, the load takes the values from before the write, and a write that sets ``APPLY`` in
+that cycle leaves it pending for the next frame.
 
 Low cut
 ~~~~~~~
@@ -462,21 +471,24 @@ bank (256 words, refined index order) through ``WINDOW_ADDR`` and ``WINDOW_DATA`
 word is a 32-bit two's complement power as defined in the specification. The test grid
 uses the first 32 words of each bank.
 
-The window shares the banks' only port with the datapath. The datapath has priority, but
-the local-maxima scan yields one cycle to a waiting window read, so a read waits at most 8
+The window shares the banks' only port with the datapath. The datapath has priority, but the
+local-maxima scan yields one cycle to a waiting window read, so a read waits at most 8
 ``clk_core`` cycles for the port. The value returned is the bank's content in the cycle of
 the read. ``MAP_READY`` is set in the cycle the last fine power of a frame is written and
 cleared in the cycle the first coarse power of the next frame is written. A host that reads
-the map checks ``MAP_READY`` and ``MAP_FRAME`` before and after it.
+the map checks ``MAP_READY`` and ``MAP_FRAME`` before and after it. The check does not
+detect a core reset, which restarts frame numbers at 0 and returns ``WINDOW_ADDR`` to 0, so
+a host discards a map read during which the core may have been reset.
 
 Resets
 ------
 
-Each clock domain has its own reset pin. Assertion is asynchronous. Release is taken
-through a two-stage synchronizer of the domain's own clock. No flop in one domain is reset
-by the other domain's reset pin, so a reset of one domain never disturbs a flop of the
-running domain in the middle of a cycle. The crossings are level handshakes whose far
-side sees the reset through its synchronizers.
+Each clock domain has its own reset pin. Assertion is asynchronous. Release is taken through
+a two-stage synchronizer of the domain's own clock. ``spec_ready`` rises within 4
+``clk_core`` cycles after ``rst_core_n`` rises. No flop in one domain is reset by the other
+domain's reset pin, so a reset of one domain never disturbs a flop of the running domain in
+the middle of a cycle. The crossings are level handshakes whose far side sees the reset
+through its synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -544,6 +556,6 @@ Requests that meet
    * - report buffer full and a frame finishing
      - the frame's results wait; the next frame does not start
    * - ``spec_ready`` low and a word offered
-     - the word waits at the port
+     - the word is not accepted; the source may hold, withdraw or change it
    * - register request and core reset
      - as in "Resets"

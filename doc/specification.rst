@@ -233,6 +233,9 @@ before:
 
 The report of the frame shows the slots after step 3.
 
+A slot keeps its fields across a ``GRID`` change. Its coarse index is compared as an index
+of the frame's grid, and an index outside that grid is no neighbour.
+
 Frame schedule and throughput
 -----------------------------
 
@@ -252,6 +255,9 @@ The intake fills one frame buffer while the correlator works on the other, so a 
 intake overlaps the previous frame's scoring. Pair building needs the pair banks, which the
 correlator reads until its last fine batch, so pair building follows the previous frame's
 scoring. A frame starts only when the report buffer is empty and no finished frame waits for it.
+A frame starts within 20 clk_core cycles after its last word has been accepted and the
+previous frame's report has been taken, and its frame buffer is free again within 1,100
+cycles of the start.
 
 The broadcast stalls in one case: at a pair boundary where some valid lane has not yet
 received its next start and step phasors. This happens at the start of each pass, while the

@@ -71,8 +71,9 @@ What is closed:
 * Routing, antennas, DRC and LVS clean; setup and hold in both modes at every corner; slew and
   capacitance within their limits in both revisions; static IR drop with the feed at the
   strap ends.
-* Own checks on the final layout of both revisions: four-state reset, scan shift through all
-  eight chains, floorplan, and the clock check at both corners.
+* Own checks of both revisions: the four-state reset check on the RTL, and scan shift through
+  all eight chains, the floorplan check and the clock check at both corners on the final
+  layout.
 * Revision B: specification, patches, bench runs, ECO stage with its cells sized for their
   loads, views.
 * Release 1.2's power budget: 92.0 mW in the base revision and 92.1 mW in revision B against
