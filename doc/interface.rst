@@ -311,8 +311,9 @@ is served once the core is ready. An accepted request is performed once in the c
 acknowledged. Counted from the ``clk_reg`` edge that first sees ``reg_req`` high to the edge
 that first sees ``reg_ack`` high, the latency is 5 to 8 cycles, and up to 11 for a
 ``WINDOW_DATA`` read, which waits for the power bank port. A request that waits for a reset
-is served with the latency above, counted from the fifth ``clk_reg`` edge after the later
-release. ``reg_ack`` falls at the first ``clk_reg`` edge that sees ``reg_req`` low.
+is acknowledged at most 8 cycles, or 11 for a ``WINDOW_DATA`` read, after the fifth
+``clk_reg`` edge after the later release. ``reg_ack`` falls at the first ``clk_reg`` edge that
+sees ``reg_req`` low.
 
 Registers
 ---------
